@@ -1,0 +1,795 @@
+.. ============================================================================
+.. spec.rst
+.. Orizaba-VMF block specification
+.. ============================================================================
+
+==================================
+Orizaba-VMF Block Specification
+==================================
+
+1. Design
+=========
+
+Orizaba-VMF is the video memory front end and compositor of an 8K television
+SoC. It fetches six display planes from memory over one AXI4 read manager
+port, scales and blends them four pixels per core cycle, and hands the result
+to the display engine through an asynchronous FIFO. It is one flat block in
+ASAP7, named ``orizaba_vmf``, running at 1.175 GHz with 18 SRAM macros.
+
+The six planes are main video luma and chroma, picture-in-picture (PIP) luma
+and chroma, and two overlays. Each plane has its own read port, and each port
+raises burst requests as its burst buffer drains. A QoS arbiter ranks the
+requests and issues one per cycle. Read data lands in the port's burst buffer,
+a 64 x 256 single-port macro. Unpackers turn the 10-bit samples into pixels.
+Main video passes a bilinear zoom with three rotating line buffers, PIP passes
+a bilinear scaler, and a blender alpha-mixes PIP and the two overlays over
+main video. The pixel FIFO hands four-pixel groups to the timing generator in
+the pixel clock domain, which drives the pixel bus. Configuration arrives over
+a 16-bit daisy-chained register ring.
+
+The compositor width is the parameter ``LANES`` (2 to 4). It produces
+``LANES`` pixels per core cycle, 4.7 Gpixel/s at four lanes, against the
+2.0 Gpixel/s active rate of 8K60. The value used is recorded in the README
+with the synthesis run that chose it.
+
+1.1 Units
+---------
+
+The units are listed below in data-flow order. Each is one module in one file.
+
+============================  =========  ===============================================
+Unit                          Clock      Function
+============================  =========  ===============================================
+``read_port`` x6              clk_core   Burst addresses per line, buffer reservation,
+                                         request, flush at frame start, clock gate
+``qos_arbiter``               clk_core   Credits, ranking, one grant per cycle
+``axi_read_manager``          clk_core   AR queue and registers, R registers, skid,
+                                         registered RREADY, buffer write stage
+``burst_buffer`` x6           clk_core   One 64 x 256 macro, read priority over write
+``unpacker`` x6               clk_core   Beats into six-pixel chunks, line padding
+``main_zoom``                 clk_core   Line buffers (nine 256 x 128), bank mux, tap
+                                         selection, bilinear zoom in ``LANES`` lanes
+``pip_scaler``                clk_core   Line buffers (three 256 x 128), tap selection,
+                                         bilinear scaler in ``LANES`` lanes
+``overlay_plane`` x2          clk_core   Window, pixel alignment, plane alpha
+``blender``                   clk_core   Three alpha mixes over main video
+``frame_control``             clk_core   Frame start, core shadow, group sequencing,
+                                         output queue, performance counters
+``pixel_fifo``                both       Asynchronous FIFO of four-pixel groups
+``timing_generator``          clk_pix    Raster, pixel shadow, underflow, pixel outputs
+``ring_node``                 clk_ring   Ring protocol, register file, committed set,
+                                         status, counter copies
+============================  =========  ===============================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``sram_64x256``, ``sram_256x128``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``. Only the wrappers name kit cells or macros. The package
+``orizaba_pkg`` holds the configuration record and the register addresses.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The three functional clocks are asynchronous to each other.
+
+=============  ===========  ==================  ==========================================
+Clock          Period       Setup uncertainty   Domain
+=============  ===========  ==================  ==========================================
+clk_core       0.851 ns     25.5 ps             read path, compositor, FIFO write side
+clk_pix        1.6835 ns    50.5 ps             FIFO read side, raster, pixel bus
+clk_ring       5.0 ns       150 ps              register ring, register file
+=============  ===========  ==================  ==========================================
+
+Hold uncertainty is 8 ps on every clock. clk_pix is the 8K60 pixel rate of
+2,376 MHz over four pixels per cycle.
+
+2.2 Modes
+---------
+
+The modes are ``func`` and ``scan``. In ``scan`` the tester drives all three
+clock ports from one 100 MHz source and holds ``scan_en`` at 1. Every clock
+gate then passes its clock through its test enable, and every flop shifts
+through its scan input. The scan SDC defines one 10 ns clock on each clock port
+(``scan_clk_core``, ``scan_clk_pix``, ``scan_clk_ring``). Sixteen chains are
+stitched after placement, each within one clock domain: chains 0 to 13 in
+clk_core, chain 14 in clk_pix and chain 15 in clk_ring. In ``func``,
+``scan_en`` must be 0.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset pin (``rst_core_n``, ``rst_pix_n``,
+``rst_ring_n``). Each pin enters a two-flop ``reset_sync`` in its own domain,
+and every flop is reset synchronously from its output. The internal reset
+asserts two or three cycles after the pin falls and releases two or three
+cycles after it rises.
+
+Every crossing carries its sender's reset state through a ``sync_cell``. A
+receiver ignores a sender's toggles, levels and pointers while it sees the
+sender in reset and for three of its own cycles after. A receiver coming out
+of its own reset adopts the synchronized value of every incoming toggle and
+level as its starting value and raises no event from it.
+
+While a domain is in reset, no port behind it accepts or offers a transfer:
+``m_axi_arvalid`` and ``m_axi_rready`` are low during a core reset,
+``pix_de``, ``pix_hs``, ``pix_vs`` and ``pix_data`` are 0 during a pixel
+reset, and ``ring_out_valid`` is low during a ring reset. Ring words that
+arrive while the ring logic is in reset are dropped.
+
+The table below gives what a reset of one domain alone does.
+
+=============  ===================================================================
+Reset          Effect
+=============  ===================================================================
+rst_core_n     Read ports, arbiter, AR queue, R registers and skid, unpackers,
+               compositor, core shadow and output queue return to their reset
+               state. The fabric is reset with ``rst_core_n``, so no read is
+               outstanding afterwards. The FIFO write pointer returns to 0 and the
+               read side sees the core in reset and returns its read pointer to 0.
+               The raster keeps running and shows border colour for every active
+               line until the compositor restarts, with ``STATUS.UNDERFLOW`` set.
+               After the reset the core waits for the next frame start, loads its
+               shadow from the pixel shadow there, and restarts at line 0. The
+               performance counters start again at that frame start.
+rst_pix_n      Raster counters, pixel shadow, FIFO read side and pixel outputs
+               return to their reset state. The write side sees the pixel domain
+               in reset, returns its pointer to 0 and drops the frame in progress.
+               After the reset the raster starts at a frame start (line 0 of the
+               vertical front porch), the pixel shadow loads the committed set
+               there, and the frame start goes to the core, which flushes its read
+               ports (section 3.6) and starts the new frame.
+rst_ring_n     The register file and the committed set return to their defaults,
+               the status clear toggles and the counter copies to their reset
+               values. The shadows in clk_pix and clk_core are left as they are
+               until the next commit, or until their own domain is reset. The
+               picture on the pixel bus is not disturbed.
+=============  ===================================================================
+
+2.4 Minimum reset lengths
+-------------------------
+
+A reset pin must stay low long enough for its own domain to clear and for every
+other domain to see it through a two-flop synchronizer. The slowest observer
+is clk_ring, which needs four of its cycles, so every reset is at least 20 ns.
+
+=============  =========  ==============================================
+Reset          Minimum    In cycles of each clock
+=============  =========  ==============================================
+rst_core_n     20.4 ns    24 clk_core, 13 clk_pix, 5 clk_ring
+rst_pix_n      20.2 ns    12 clk_pix, 24 clk_core, 5 clk_ring
+rst_ring_n     20.0 ns    4 clk_ring, 24 clk_core, 12 clk_pix
+=============  =========  ==============================================
+
+The resets may overlap in any way. After the last reset pin rises, the first
+ring word is accepted in the third clk_ring cycle. Words in the first two
+cycles are dropped.
+
+3. Memory Read Path
+===================
+
+3.1 Ports and planes
+--------------------
+
+The port number is also the AXI ``ARID``.
+
+======  ================  ==================  ==================  ================
+Port    Plane             Samples per beat    Pixels per beat     Lines
+======  ================  ==================  ==================  ================
+0       main luma         24 Y                24                  MAIN_SRC_H
+1       main chroma       24 Cb/Cr            24                  MAIN_SRC_H
+2       PIP luma          24 Y                24                  PIP_SRC_H
+3       PIP chroma        24 Cb/Cr            24                  PIP_SRC_H
+4       overlay 0         24 (Cb, Y, Cr, Y)   12                  OV0_WIN_H
+5       overlay 1         24 (Cb, Y, Cr, Y)   12                  OV1_WIN_H
+======  ================  ==================  ==================  ================
+
+A port is active in a frame when its plane is enabled in the core shadow
+(``CTRL``). An active port fetches every line of its plane, in order, once per
+frame, starting at the frame start.
+
+3.2 Bursts and addresses
+------------------------
+
+Every burst is 16 beats of 32 bytes (512 bytes): ``ARLEN`` = 15,
+``ARSIZE`` = 5, ``ARBURST`` = INCR, ``ARCACHE`` = 0011, ``ARPROT`` = 010.
+``ARQOS`` is 1000 when the granted port was urgent and 0000 otherwise.
+
+Plane bases and strides are held in units of 512 bytes, so every burst starts
+on a 512-byte boundary and never crosses a 4 KB boundary. For a plane of width
+W pixels and P pixels per beat:
+
+* beats per line B = ceil(W / P)
+* bursts per line N = ceil(B / 16)
+* burst n of line L starts at (BASE + L x STRIDE + n) x 512 bytes
+
+``ARADDR[8:0]`` is always 0. The beats of the last burst of a line past beat
+B are fetched and dropped. Software must set STRIDE to at least N.
+
+3.3 Buffer reservation
+----------------------
+
+Each burst buffer holds 64 beats and is used as a circular queue with a write
+and a read pointer. A port counts the beats stored and not yet read, the
+beats reserved and not yet written, and its bursts outstanding. It requests
+a burst when all of these hold:
+
+* it is active and has a burst of the current frame left to request,
+* it is not flushing,
+* 64 - stored - reserved >= 16,
+* fewer than four bursts are outstanding.
+
+A grant adds 16 to reserved and 1 to outstanding. Each beat written moves one
+place from reserved to stored, and the write stage decrements outstanding on
+the beat with ``RLAST``. Every R beat therefore has a place before its burst
+is requested.
+
+3.4 Arbitration
+---------------
+
+The arbiter keeps a 16-bit credit per port in units of 1/256 beat. Every cycle
+each port's credit grows by ``QOS_RATE_p`` and is capped at ``QOS_CAP`` x 256.
+A grant takes 16 x 256 from the granted port's credit, stopping at 0.
+
+A requesting port is urgent when its stored plus reserved beats are fewer than
+``QOS_URGENT``. Among the requesting ports, urgent ports rank first, then the
+port with the highest credit. Equal ports are taken in round-robin order,
+starting after the last port granted. One request is granted per cycle, and
+only when the AR queue has a free entry. The grant and the credit update
+happen in the same cycle.
+
+From a port's request, an idle arbiter drives ``m_axi_arvalid`` within four
+cycles: the request register, the grant, the AR queue entry and the AR output
+register.
+
+3.5 R path
+----------
+
+``m_axi_rready`` comes from a register. A beat taken at the pins (``RVALID``
+and ``RREADY``) is held in the R input register in the next cycle. In each
+cycle the write stage takes at most one beat, the head of a two-entry skid if
+the skid holds one, and otherwise the beat in the R input register. It writes
+the beat into the burst buffer of its ``RID`` at that port's write pointer,
+unless the port's unpacker reads the same buffer in that cycle. The buffers
+are single-port, so the read wins and the beat waits in the skid. The rule
+for ``RREADY`` and the skid's size were checked in the pipeline model of
+section 12.
+
+A beat with ``RRESP`` other than OKAY is used as returned and sets
+``STATUS.READ_ERROR``. A beat with ``RID`` 6 or 7 is dropped and sets
+``STATUS.READ_ERROR``.
+
+3.6 Frame restart
+-----------------
+
+At every frame start each active or busy port flushes. It stops requesting.
+Beats for it that reach the write stage are dropped and still count ``RLAST``.
+When its outstanding count reaches 0, it empties its buffer and its unpacker,
+and only then requests the first burst of the new frame. Beats of an abandoned
+frame therefore never enter the new one, although the new bursts carry the
+same ``ARID``. In normal operation every port is idle at the frame start, and
+the flush takes one cycle.
+
+3.7 Unpacking
+-------------
+
+Memory packs three 10-bit samples into the low 30 bits of each 32-bit word,
+24 samples per beat. Sample s of a beat (0 to 23) is
+``RDATA[32 x floor(s/3) + 10 x (s mod 3) + 9 : 32 x floor(s/3) + 10 x (s mod 3)]``.
+Bits 30 and 31 of each word are ignored.
+
+* Luma port: sample s is the luma of pixel s of the beat.
+* Chroma port: sample s is the chroma of pixel s, Cb for even s and Cr for odd s.
+* Overlay port: samples (4p, 4p+1, 4p+2, 4p+3) are (Cb, Y, Cr, Y) of pixels
+  2p and 2p+1. Pixel 2p carries Y = sample 4p+1 and Cb = sample 4p, and pixel
+  2p+1 carries Y = sample 4p+3 and Cr = sample 4p+2.
+
+Pixel x of a line lies in beat floor(x / P) of that line. The unpacker hands
+pixels on in chunks of six.
+
+4. Pixel Format
+===============
+
+A pixel is 20 bits: luma Y in bits [9:0] and chroma C in bits [19:10]. The
+chroma of a pixel at an even screen column is Cb and at an odd column Cr, so
+Cb and Cr of a 4:2:2 pair sit on the pair's two pixels. Window positions and
+widths are even to keep this order. A four-pixel group carries pixel p at
+bits [20p+19:20p], with p = 0 the leftmost.
+
+Line buffers store six pixels per 128-bit word, pixel q at bits [20q+19:20q].
+Bits [127:120] are 0.
+
+5. Compositor Arithmetic
+========================
+
+All arithmetic below is exact. Positions are unsigned fixed-point numbers with
+12 fraction bits, and ``>>`` on a signed value rounds toward minus infinity.
+
+5.1 Screen
+----------
+
+The active area is 4 x ``H_ACTIVE`` pixels wide and ``V_ACTIVE`` lines high.
+Screen column n and active line k count from 0 at the top left. The
+compositor produces every pixel of every active line, in raster order.
+
+5.2 Interpolation
+-----------------
+
+    lerp(a, b, w) = a + (((b - a) x w + 32) >> 6)
+
+with 10-bit samples a and b and a 6-bit weight w (0 to 63). The result lies
+between a and b.
+
+5.3 Bilinear sampling of a plane
+--------------------------------
+
+A plane of W x H source pixels (W even) is sampled at output column x and
+output line y, both counted from the plane's own origin, with steps SX and SY:
+
+* u = x x SX, v = y x SY
+* i = u >> 12, f = bits [11:6] of u
+* j = v >> 12, g = bits [11:6] of v
+* i0 = min(i, W - 1), i1 = min(i + 1, W - 1)
+* j0 = min(j, H - 1), j1 = min(j + 1, H - 1)
+
+Luma, with Y(c, r) the luma of source pixel c of source line r:
+
+* h0 = lerp(Y(i0, j0), Y(i1, j0), f), h1 = lerp(Y(i0, j1), Y(i1, j1), f)
+* out_Y = lerp(h0, h1, g)
+
+Chroma is sampled on the chroma grid, where chroma sample m sits at luma
+column 2m. Let t = x mod 2 (0 takes Cb, 1 takes Cr) and C(c, r) the chroma of
+source pixel c:
+
+* uc = u >> 1, ic = uc >> 12, fc = bits [11:6] of uc
+* m0 = min(ic, W/2 - 1), m1 = min(ic + 1, W/2 - 1)
+* h0 = lerp(C(2 m0 + t, j0), C(2 m1 + t, j0), fc), and h1 likewise on j1
+* out_C = lerp(h0, h1, g)
+
+5.4 Main video
+--------------
+
+Main video covers the whole active area, with x = n, y = k, W =
+``MAIN_SRC_W``, H = ``MAIN_SRC_H``, SX = min(``MAIN_STEP_X``, 0x1000) and
+SY = min(``MAIN_STEP_Y``, 0x1000). The zoom only enlarges, because two line
+buffer words per line per cycle feed the lanes. W is at most 3,840. When
+``CTRL.MAIN_EN`` is 0, the background is border colour (section 5.7).
+
+5.5 Picture-in-picture
+----------------------
+
+PIP covers columns ``PIP_WIN_X`` to ``PIP_WIN_X`` + ``PIP_WIN_W`` - 1 and
+lines ``PIP_WIN_Y`` to ``PIP_WIN_Y`` + ``PIP_WIN_H`` - 1, with x = n -
+``PIP_WIN_X``, y = k - ``PIP_WIN_Y``, W = ``PIP_SRC_W``, H = ``PIP_SRC_H``,
+SX = min(``PIP_STEP_X``, 0x1800) and SY = min(``PIP_STEP_Y``, 0x1800). W is at
+most 1,536. The scaler covers steps up to 3/2, because one buffer word per line
+per cycle plus the previous word is its window.
+
+5.6 Overlays
+------------
+
+Overlay o covers columns ``OVo_WIN_X`` to ``OVo_WIN_X`` + ``OVo_WIN_W`` - 1 and
+lines ``OVo_WIN_Y`` to ``OVo_WIN_Y`` + ``OVo_WIN_H`` - 1 at one source pixel
+per screen pixel. The pixel at screen column n of line k is pixel
+n - ``OVo_WIN_X`` of overlay line k - ``OVo_WIN_Y``.
+
+5.7 Blending
+------------
+
+With an 8-bit plane alpha a, the effective alpha is alpha = a + (a >> 7), from
+0 to 256, and
+
+    mix(bg, fg, a) = bg + (((fg - bg) x alpha + 128) >> 8)
+
+applied to Y and to C. The pixel at screen column n of line k is
+
+* p0 = the main video pixel, or border colour when ``CTRL.MAIN_EN`` is 0
+* p1 = mix(p0, PIP pixel, ``PIP_ALPHA``) inside the PIP window, else p0
+* p2 = mix(p1, overlay 0 pixel, ``OV0_ALPHA``) inside overlay 0's window, else p1
+* p3 = mix(p2, overlay 1 pixel, ``OV1_ALPHA``) inside overlay 1's window, else p2
+
+A plane whose enable bit is 0 has no window. Border colour at column n is
+Y = ``BORDER_Y`` and C = ``BORDER_CB`` for even n, ``BORDER_CR`` for odd n.
+
+5.8 Limits on the configuration
+-------------------------------
+
+Bit 0 of every window position, window width and source width register is
+fixed at 0, so a write of 101 reads back and acts as 100. Source widths above
+the line buffer size act as the size (3,840 for main, 1,536 for PIP). Windows
+must lie inside the active area. A window that does not gives unspecified
+pixels inside the active area, and never stops the raster or the read path.
+
+6. Frame Sequencing and Configuration
+=====================================
+
+6.1 Frame start
+---------------
+
+The frame start is the first cycle of the raster's vertical front porch
+(section 7.2). The timing generator sends it to clk_core by a toggle, with a
+frame parity bit that alternates from frame to frame. On receiving it the core:
+
+* loads its shadow from the pixel shadow, which is stable for the whole frame,
+* flushes the read ports (section 3.6) and the compositor,
+* latches the performance counters of the frame just ended,
+* starts the new frame at line 0, group 0.
+
+A frame start that arrives while the compositor is still on the previous frame
+abandons the rest of that frame.
+
+6.2 Commit
+----------
+
+Software writes the register file in clk_ring, then writes 1 to ``COMMIT``.
+The commit copies the whole register file into the committed set in one
+clk_ring cycle and flips the commit generation bit, which reaches clk_pix as a
+level through a ``sync_cell``. The committed set is held unchanged until the
+pixel domain has loaded it.
+
+At its next frame start, the timing generator sees the changed generation,
+loads the pixel shadow from the committed set, and returns the generation it
+loaded to clk_ring as a level. The core loads its own shadow from the pixel
+shadow at the same frame start, so both domains change on the same frame, and
+a frame in flight is never reformatted.
+
+``COMMIT.PENDING`` reads 1 from the commit until clk_ring sees the loaded
+generation, and also while the pixel domain is in reset. A write of 1 to
+``COMMIT`` while it is pending is refused: the register file is not copied,
+the response word of the ring packet has bit 0 set, and
+``STATUS.COMMIT_REFUSED`` is set. Software may keep writing the register file
+after a commit, since the committed set does not change until the next
+accepted commit.
+
+A commit whose generation change reaches clk_pix before a frame start takes
+effect at that frame, and otherwise at the next one. Which of the two applies
+for a commit within a few cycles of the frame start is not specified, but both
+domains always change on the same frame.
+
+After a pixel reset, the first frame start loads the committed set whatever
+the generation. After a core reset, the first frame start loads the pixel
+shadow as at every frame start.
+
+6.3 Status
+----------
+
+Status bits are sticky in their source domain and reach clk_ring as levels
+through a ``sync_cell``. ``UNDERFLOW`` lives in clk_pix, ``READ_ERROR`` in
+clk_core and ``COMMIT_REFUSED`` in clk_ring. Writing 1 to a bit of ``STATUS``
+flips that bit's clear toggle, which returns to the source domain, and the
+source clears the bit. An event in the same source cycle as the clear sets the
+bit again. A status bit reads 1 within five clk_ring cycles of its event.
+
+7. Pixel FIFO and Timing Generator
+==================================
+
+7.1 Pixel FIFO
+--------------
+
+The pixel FIFO holds 16 entries. An entry is one four-pixel group of 80 bits,
+a line mark, a 13-bit active line number and the frame parity. The line mark
+is set on the first group of each active line, and the line number and parity
+are valid with it. Pointers cross as Gray codes through ``sync_cell`` stages.
+Either side's reset returns both pointers to 0 through the reset handshake of
+section 2.3.
+
+7.2 Raster
+----------
+
+Horizontal values are in groups of four pixels, vertical values in lines.
+A line begins with its blanking, and a frame begins with its vertical
+blanking.
+
+==========  =========================================  ===================
+Position    Range                                      Meaning
+==========  =========================================  ===================
+h           0 to HF - 1                                front porch
+h           HF to HF + HS - 1                          horizontal sync
+h           HF + HS to HF + HS + HB - 1                back porch
+h           HF + HS + HB to HT - 1                     active
+v           0 to VF - 1                                front porch lines
+v           VF to VF + VS - 1                          vertical sync lines
+v           VF + VS to VF + VS + VB - 1                back porch lines
+v           VF + VS + VB to VT - 1                     active lines
+==========  =========================================  ===================
+
+HF, HS, HB, HA are ``H_FRONT``, ``H_SYNC``, ``H_BACK``, ``H_ACTIVE`` and
+HT = HF + HS + HB + HA, and VF, VS, VB, VA likewise with VT. Active line
+k = v - (VF + VS + VB). ``pix_de`` is 1 in active positions of active lines,
+``pix_hs`` is asserted for h in the sync range, and ``pix_vs`` is asserted on
+every cycle of the vertical sync lines. ``CTRL.HS_POL`` and ``CTRL.VS_POL``
+give the asserted level (1 is active high). ``pix_data`` carries the group
+during ``pix_de`` and 0 otherwise. The frame start is the cycle h = 0, v = 0.
+
+The raster needs HS, VS, HA and VA of at least 1, HF + HS + HB of at least 8
+and VF + VS + VB of at least 1. The defaults are the 8K60 timing: HA = 1920,
+HF = 88, HS = 44, HB = 198 (HT = 2250), VA = 4320, VF = 16, VS = 20,
+VB = 44 (VT = 4400).
+
+7.3 Line alignment and underflow
+--------------------------------
+
+The timing generator reads one group from the FIFO on each active cycle of a
+displayed line. Outside active cycles it discards every head group that does
+not belong to a line still to come in the current frame, one per cycle, and
+stops at the line mark of the next active line of the current frame parity.
+
+A line is displayed from the FIFO when the mark of that line is at the head at
+its first active cycle. If the mark is not there, or the FIFO is empty at any
+active cycle of the line, the rest of that line is border colour and
+``STATUS.UNDERFLOW`` is set. The groups of the broken line are discarded, and
+the next line is displayed normally if its mark is at the head in time. One
+underflow therefore never shifts later pixels.
+
+8. Register Ring and Register Map
+=================================
+
+8.1 Ring packets
+----------------
+
+A packet is two 16-bit words on consecutive clk_ring cycles with
+``ring_in_valid`` high: a header, then a data word. The first valid word after
+a cycle with ``ring_in_valid`` low, or after a complete packet, is a header.
+
+======  ===========  ==============================================================
+Bits    Field        Meaning
+======  ===========  ==============================================================
+15      RESPONSE     0 in a request, set by the node that serves it
+14      WRITE        1 write, 0 read
+13:8    HOPS         nodes still to pass before the target
+7:0     ADDRESS      register address
+======  ===========  ==============================================================
+
+A node forwards a packet whose RESPONSE is 1 unchanged, and one whose HOPS is
+not 0 with HOPS decremented. It serves a request with HOPS = 0: a write
+stores the data word, a read replaces the data word with the register value,
+and the header leaves with RESPONSE set. The data word of a write response is
+0, or 1 when the write was a refused commit. Every word leaves on
+``ring_out_data`` exactly two clk_ring cycles after it entered, with
+``ring_out_valid``, and ``ring_out_data`` is 0 when ``ring_out_valid`` is
+low. A lone header is forwarded unchanged and not served. Reads of
+unassigned addresses return 0, and writes to them or to read-only registers
+are ignored.
+
+8.2 Register map
+----------------
+
+Registers are 16 bits. Unused bits read 0. All registers but ``COMMIT``,
+``STATUS`` and the counters are copied by a commit. A read returns the register
+file, not the shadows.
+
+=======  ==================  ======  =========  ====================================================
+Address  Name                Bits    Default    Meaning
+=======  ==================  ======  =========  ====================================================
+0x00     ID                  15:0    0x4F56     block identity, read-only
+0x01     CTRL                5:0     0x0030     MAIN_EN, PIP_EN, OV0_EN, OV1_EN, HS_POL, VS_POL
+0x02     COMMIT              0       0          write 1 commits, reads PENDING
+0x03     STATUS              2:0     0          UNDERFLOW, READ_ERROR, COMMIT_REFUSED, write 1 clears
+0x04     H_ACTIVE            10:0    1920       active groups per line
+0x05     H_FRONT             9:0     88         front porch groups
+0x06     H_SYNC              9:0     44         sync groups
+0x07     H_BACK              9:0     198        back porch groups
+0x08     V_ACTIVE            12:0    4320       active lines
+0x09     V_FRONT             9:0     16         front porch lines
+0x0A     V_SYNC              9:0     20         sync lines
+0x0B     V_BACK              9:0     44         back porch lines
+0x0C     BORDER_Y            9:0     64         border luma
+0x0D     BORDER_CB           9:0     512        border Cb
+0x0E     BORDER_CR           9:0     512        border Cr
+0x10     MAIN_LUMA_LO        15:0    0          main luma base, address bits 24:9
+0x11     MAIN_LUMA_HI        14:0    0          main luma base, address bits 39:25
+0x12     MAIN_CHROMA_LO      15:0    0          main chroma base, address bits 24:9
+0x13     MAIN_CHROMA_HI      14:0    0          main chroma base, address bits 39:25
+0x14     MAIN_STRIDE         15:0    0          line stride in 512-byte units
+0x15     MAIN_SRC_W          11:0    3840       source width, bit 0 fixed at 0
+0x16     MAIN_SRC_H          12:0    2160       source lines
+0x17     MAIN_STEP_X         12:0    0x0800     horizontal step, 12 fraction bits
+0x18     MAIN_STEP_Y         12:0    0x0800     vertical step, 12 fraction bits
+0x20     PIP_LUMA_LO         15:0    0          PIP luma base, address bits 24:9
+0x21     PIP_LUMA_HI         14:0    0          PIP luma base, address bits 39:25
+0x22     PIP_CHROMA_LO       15:0    0          PIP chroma base, address bits 24:9
+0x23     PIP_CHROMA_HI       14:0    0          PIP chroma base, address bits 39:25
+0x24     PIP_STRIDE          15:0    0          line stride in 512-byte units
+0x25     PIP_SRC_W           10:0    1536       source width, bit 0 fixed at 0
+0x26     PIP_SRC_H           12:0    864        source lines
+0x27     PIP_STEP_X          12:0    0x1000     horizontal step, 12 fraction bits
+0x28     PIP_STEP_Y          12:0    0x1000     vertical step, 12 fraction bits
+0x29     PIP_WIN_X           12:0    0          window column, bit 0 fixed at 0
+0x2A     PIP_WIN_Y           12:0    0          window line
+0x2B     PIP_WIN_W           12:0    1536       window width, bit 0 fixed at 0
+0x2C     PIP_WIN_H           12:0    864        window lines
+0x2D     PIP_ALPHA           7:0     0xFF       plane alpha
+0x30     OV0_BASE_LO         15:0    0          overlay 0 base, address bits 24:9
+0x31     OV0_BASE_HI         14:0    0          overlay 0 base, address bits 39:25
+0x32     OV0_STRIDE          15:0    0          line stride in 512-byte units
+0x33     OV0_WIN_X           12:0    0          window column, bit 0 fixed at 0
+0x34     OV0_WIN_Y           12:0    0          window line
+0x35     OV0_WIN_W           12:0    7680       window width, bit 0 fixed at 0
+0x36     OV0_WIN_H           12:0    4320       window lines
+0x37     OV0_ALPHA           7:0     0xFF       plane alpha
+0x38     OV1_BASE_LO         15:0    0          overlay 1, as overlay 0
+0x39     OV1_BASE_HI         14:0    0
+0x3A     OV1_STRIDE          15:0    0
+0x3B     OV1_WIN_X           12:0    0
+0x3C     OV1_WIN_Y           12:0    0
+0x3D     OV1_WIN_W           12:0    7680
+0x3E     OV1_WIN_H           12:0    4320
+0x3F     OV1_ALPHA           7:0     0xFF
+0x40     QOS_RATE_0 to _5    7:0     0x20       credit per cycle of ports 0 to 5 (0x40 to 0x45), 1/256 beat
+0x46     QOS_CAP             7:0     64         credit cap in beats
+0x47     QOS_URGENT          6:0     16         urgency level in beats
+0x50     PIX_COUNT_LO        15:0    0          pixels of the last frame, bits 15:0, read-only
+0x51     PIX_COUNT_HI        15:0    0          bits 31:16, read-only
+0x52     CYCLE_COUNT_LO      15:0    0          busy cycles of the last frame, bits 15:0, read-only
+0x53     CYCLE_COUNT_HI      15:0    0          bits 31:16, read-only
+0x54     FRAME_COUNT         15:0    0          frame starts seen by the core, read-only
+=======  ==================  ======  =========  ====================================================
+
+Reading ``PIX_COUNT_LO`` or ``CYCLE_COUNT_LO`` captures the upper half, and a
+following read of the ``_HI`` register returns the captured value, so a
+counter read low then high is consistent.
+
+9. Performance Counters
+=======================
+
+The core counts, for each frame, the pixels it writes into the pixel FIFO and
+the clk_core cycles in which the FIFO was not full, from the first group
+written in the frame up to the frame's last group. Every written group counts
+four pixels. At the next frame start both counts are latched, ``FRAME_COUNT``
+increments, and the counts restart. The latched values cross to clk_ring by a
+toggle and are held there for reading. A frame that was abandoned by a frame
+start latches the counts it reached.
+
+The throughput figure is ``PIX_COUNT`` / ``CYCLE_COUNT``, pixels per core
+cycle while the compositor works on a frame. Its goal is 0.95 x ``LANES``
+(3.8 at four lanes).
+
+10. Floorplan and Clocking
+==========================
+
+10.1 Outline and regions
+------------------------
+
+The outline is a rectangle wider than tall, with aspect 1.25:1 or less, sized
+for 62% utilization of standard cells and macros over the core at the trial
+netlist, and frozen at RTL freeze. The macro area is 26,190 um2: six
+33.25 x 46.8 um burst buffers and twelve 16.72 x 84.0 um line buffers. Data
+flows from the north edge down to the line buffers and back north to the pixel
+bus.
+
+==================  ============================================================
+Region              Contents
+==================  ============================================================
+North band          AR queue and registers under the AR pins (north-west), R
+                    input registers and skid under the R pins
+Burst-buffer row    Six 64 x 256 macros in three mirrored pairs under the R pins,
+                    pins facing a shared channel with both ports' control and
+                    unpackers
+North-east corner   Pixel FIFO, timing generator, pixel output registers
+Middle band         Arbiter (west), frame control, ring node (west), overlay
+                    planes, compositor lanes, return pipeline to the FIFO
+Line-buffer row     Twelve 256 x 128 macros along the south edge in mirrored
+                    pairs, main zoom's nine to the west and PIP's three to the
+                    east, bank mux and tap selection north of them
+==================  ============================================================
+
+Macro pins are on one side edge on M4, so mirrored pairs face each other
+across a channel. Macros keep a halo with no cells under them. Signals route
+on M1 to M7. The power grid has followpin rails, straps over the macros that
+reach their M4 supply pins, and M8 and M9 straps, with block pins on M9.
+Static IR drop is at most 2.5% per rail, with 4 mW per 256 x 128 macro and
+3 mW per 64 x 256 macro.
+
+10.2 Pins
+---------
+
+The north edge holds, west to east: the AR group, ``clk_core`` and
+``rst_core_n``, the R group (control first, then ``m_axi_rdata`` by byte lane
+0 to 31), ``clk_pix`` and ``rst_pix_n``, and the pixel bus. The ring enters on
+the west edge with ``clk_ring`` and ``rst_ring_n`` and leaves on the east.
+Scan pins are on the south edge. A script writes this order from the port
+list.
+
+10.3 Clock tree and skew schedule
+---------------------------------
+
+Each functional clock has at most 380 ps of insertion delay and at most 60 ps
+of skew among sinks outside the schedule. Port registers stay outside the
+schedule. The schedule is one file with a row per group: its members by query,
+its offset and the reason. The starting schedule follows.
+
+=========================  ========  =================================================
+Group                      Offset    Reason
+=========================  ========  =================================================
+Line-buffer macros (12)    -60 ps    Read path through the bank mux into tap selection,
+                                     and the macro's 50 ps input hold
+Burst-buffer macros (6)    -60 ps    The macro's 50 ps input hold after the R fan-out,
+                                     and the read path into the unpackers
+=========================  ========  =================================================
+
+The macro views are typical only, so their delays are derated by 10%: the
+clock-to-output is 240 ps late at SS and 196 ps early at FF. An offset built
+from buffers shrinks at FF (about -36 ps for -60 ps at SS), so offsets are
+stated and measured at both corners. No offset exceeds 120 ps, and each is met
+within 15 ps on the routed database. Hold buffers, those at macro inputs
+included, stay under 7% of the standard-cell area, and SLVT cells are at most
+35% of cells.
+
+11. Microarchitecture
+=====================
+
+11.1 Read path signals
+----------------------
+
+The read port's ``request`` and ``urgent`` come from registers. The arbiter
+computes ``grant`` from them in the same cycle, and the port, the credits and
+the AR queue all update at the end of that cycle. The granted port's
+``burst_address`` enters the AR queue with the grant.
+
+The write stage raises ``beat_done[p]`` for the beat of port p that it takes
+in a cycle, with ``beat_last`` from its ``RLAST``. It takes no beat for port p
+in a cycle in which ``read_busy[p]`` is high. The burst buffer writes the beat
+at the port's ``write_address`` unless the port is flushing.
+
+An unpacker raises ``beat_read`` only while ``beat_available`` is high. The
+buffer reads the port's ``read_address`` in that cycle, the port advances its
+read pointer, and the word arrives on ``read_data`` in the next cycle. It
+reads the padding beats after the last beat of each line too, and drops them.
+
+11.2 Chunks
+-----------
+
+An unpacker hands on six pixels per chunk with ``chunk_valid`` and
+``chunk_ready``. Pixel q of the chunk sits at bits [20q+19:20q]. From a luma
+or chroma port the sample is in the pixel's low 10 bits and the upper 10 bits
+are 0. From an overlay port the chunk holds Y and C as in section 4.
+``chunk_last`` marks the last chunk of a source line, which holds
+W - 6 x (ceil(W/6) - 1) valid pixels.
+
+11.3 Compositor groups
+----------------------
+
+Frame control issues groups of ``LANES`` pixels in raster order. ``group_next``
+describes the next group: its first column, its active line, and whether it is
+the first or last group of the line and the last of the frame. A line of
+4 x ``H_ACTIVE`` pixels takes ceil(4 x ``H_ACTIVE`` / ``LANES``) groups, and
+lanes past the line's end in its last group carry no pixel.
+
+Every plane raises ``ready`` when it can serve ``group_next`` if it is issued
+in this cycle. ``ready`` never depends on ``group_issue`` in the same cycle.
+Frame control issues a group when every plane is ready and its output queue
+has room for every group in flight, so the plane pipelines never stall. The
+planes present the group's pixels exactly ``PLANE_LATENCY`` (8) cycles after
+the issue, and the blender presents the mixed pixels ``BLEND_LATENCY`` (4)
+cycles after that. A plane that is not enabled is always ready.
+
+The output queue packs the lanes into four-pixel FIFO entries, with the line
+mark, line number and frame parity on the first entry of each line.
+
+11.4 Crossings
+--------------
+
+Every signal between clock domains is listed below. Each passes through a
+``sync_cell`` at the receiver, unless it is a bus that is sampled only after a
+synchronized toggle or level shows it is stable.
+
+=========================  ===========  ===========  ==============================
+Signal                     From         To           Scheme
+=========================  ===========  ===========  ==============================
+reset states (3)           each         others       level, two flops
+FIFO write pointer         clk_core     clk_pix      Gray code, two flops
+FIFO read pointer          clk_pix      clk_core     Gray code, two flops
+FIFO entries               clk_core     clk_pix      held while the pointer shows them
+frame toggle               clk_pix      clk_core     toggle, two flops
+frame parity               clk_pix      clk_core     held with the toggle
+pixel shadow               clk_pix      clk_core     held for the frame
+commit generation          clk_ring     clk_pix      level, two flops
+committed set              clk_ring     clk_pix      held while the commit is pending
+loaded generation          clk_pix      clk_ring     level, two flops
+underflow status           clk_pix      clk_ring     level, two flops
+read error status          clk_core     clk_ring     level, two flops
+status clear toggles (2)   clk_ring     pix, core    toggle, two flops
+counters toggle            clk_core     clk_ring     toggle, two flops
+counters                   clk_core     clk_ring     held until the next frame
+=========================  ===========  ===========  ==============================
