@@ -363,8 +363,8 @@ PIP covers columns ``PIP_WIN_X`` to ``PIP_WIN_X`` + ``PIP_WIN_W`` - 1 and
 lines ``PIP_WIN_Y`` to ``PIP_WIN_Y`` + ``PIP_WIN_H`` - 1, with x = n -
 ``PIP_WIN_X``, y = k - ``PIP_WIN_Y``, W = ``PIP_SRC_W``, H = ``PIP_SRC_H``,
 SX = min(``PIP_STEP_X``, 0x1800) and SY = min(``PIP_STEP_Y``, 0x1800). W is at
-most 1,536. The scaler covers steps up to 3/2, because one buffer word per line
-per cycle plus the previous word is its window.
+most 1,536. The scaler covers steps up to 3/2, because it reads one buffer word per
+line per cycle, and that word with the two before it is its window.
 
 5.6 Overlays
 ------------

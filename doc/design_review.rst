@@ -1,0 +1,209 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their coverage
+.. ============================================================================
+
+=========================
+Orizaba-VMF Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was shown with a failing case, and the plan
+was changed as stated. The last column names the testbench run (``+test=``)
+or flow run that covers the finding. The runs are described in the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - 1
+     - The throughput run drained the FIFO at 95% of the core clock, so the
+       figure could never exceed its own goal of 3.8 (3.18 with 8K60
+       blanking), and a 3.81 and a 4.0 compositor read the same.
+     - serious
+     - Two performance counters, pixels written into the pixel FIFO and core
+       cycles with the FIFO not full while a frame is in progress, read over
+       the ring (specification section 9). The goal is 0.95 x ``LANES``.
+     - ``workload`` prints ``FIGURE pixels_per_cycle`` and checks the pixel
+       count against the frame size. A mutant that stalls a lane must miss
+       the goal.
+   * - 2
+     - With 32-bit overlay pixels at four pixels per cycle the overlay's
+       single-port burst buffer was 95% busy, reads won, ``RREADY`` fell for
+       every ID, and the overlay held R for 90% of cycles.
+     - serious
+     - Overlays are packed 4:2:2 like the other planes, 12 pixels per beat,
+       with a plane alpha (specification section 3.7).
+     - ``axi_interleave``: full-screen overlay with bursts interleaved and
+       returned unbroken, no underflow, ``RREADY``-low cycles counted.
+   * - 3
+     - A commit that reached clk_core before a frame start and clk_pix after
+       it took effect in different frames, so the compositor built new
+       geometry against the old raster for one frame.
+     - serious
+     - The commit crosses into clk_pix only. The timing generator loads its
+       shadow at the frame start, and the core loads its shadow from the
+       pixel shadow at every frame start (specification section 6).
+     - ``commit_sweep``: commit from 10 ns before to 10 ns after a frame start
+       in 0.1 ns steps, both domains change on the same frame.
+   * - 4
+     - A reset of the sender cleared a commit or status toggle, and the
+       receiver took the change for an event, depending on how many events
+       came before.
+     - serious
+     - Every crossing carries its sender's reset state. A receiver raises no
+       event while the sender is in reset or for three cycles after. Commit
+       and status cross as levels (specification sections 2.3, 6.2, 6.3).
+     - ``reset_core``, ``reset_pix``, ``reset_ring``: each reset alone after an
+       even and an odd number of commits and status events, with an
+       uncommitted write pending.
+   * - 5
+     - After one underflow the FIFO's unmarked groups were shown 4k pixels late
+       for the rest of the frame, and k groups stayed through blanking into
+       every later frame.
+     - serious
+     - FIFO entries carry a line mark with the line number and frame parity.
+       After an underflow the rest of the line is border colour, and the
+       timing generator realigns at the next line's mark (specification
+       section 7.3).
+     - ``underflow``: ``ARREADY`` held low to force an underflow of known
+       length; the rest of the line, the next line and the next frame match
+       the model.
+   * - 6
+     - A status event that set and cleared a toggle within two ring cycles (a
+       two-cycle underflow) was missed by clk_ring in 66% of clock phases.
+     - serious
+     - Sticky bits live in the source domain and reach clk_ring as levels
+       through a synchronizer. The clear returns by toggle.
+     - ``underflow``: underflows of one, two and three pixel cycles at 200
+       random clock phases set the sticky bit every time.
+   * - 7
+     - With one scan clock on all three clock ports, the ring and pixel chains'
+       end registers sat about 136 ps from the mean clock arrival of all scan
+       port registers, against sign-off's 30 ps.
+     - serious
+     - One 10 ns scan clock per clock port. Each chain's ports are timed on
+       its own domain's clock. No chain begins or ends on a scheduled register
+       or a synchronizer's first stage.
+     - Sign-off timing in mode ``scan`` at both corners, port skew items.
+       Not run yet: it needs the routed layout.
+   * - 8
+     - A +60 ps FIFO group under the 380 ps insertion cap left the unscheduled
+       flops at 320 ps and the far line buffers at -100 ps with 220 ps to
+       reach a clock pin about 330 um from the clock port, about 38 ps short
+       in LVT on M5.
+     - serious
+     - No late group. The return path gets a pipeline stage. Line buffers and
+       burst buffers start at -60 ps.
+     - Clock-tree trial on the placed netlist, reading the SS latency at the
+       east-most line-buffer clock pin. Insertion delay and offsets on the
+       routed database are not run yet.
+   * - 9
+     - If ``LANES`` drops to 3 or 2 by cell count, a throughput goal fixed for
+       four lanes fails, and a workload of main video with two full-screen
+       overlays needs one beat per cycle at four pixels per cycle, beyond the
+       R port.
+     - serious
+     - The goal is 0.95 x ``LANES``. The workload's planes are named and kept
+       within the AXI port.
+     - Cell counts for each ``LANES`` value in the run records. ``workload``
+       states its plane set and beats per cycle.
+   * - 10
+     - The macro clock-to-output was taken as 218 ps, but sign-off derates the
+       typical-only view by 10% (240 ps late at SS, 196 ps early at FF), and a
+       buffered offset of -60 ps at SS is about -36 ps at FF, so short paths
+       into the macros miss their 50 ps hold.
+     - minor
+     - Both corners are stated for each offset. Hold buffers at macro inputs
+       count in the 7% budget.
+     - Sign-off setup at func/slow on macro outputs and hold at func/fast on
+       macro inputs, offsets at both corners. Not run yet: it needs the
+       routed layout.
+   * - 11
+     - An overlay window at an odd x blends Cb into Cr for every pixel in the
+       window.
+     - minor
+     - Bit 0 of window positions and widths is fixed at 0, so an odd value
+       acts as the even value below it (specification section 5.8).
+     - ``windows``: overlays at x = 100 and x = 101 against the model.
+
+2. Second Reading
+=================
+
+A second reading of the plan worked six more cases through it. Each held for
+the plan, and the plan was changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 12
+     - After a reset of the pixel domain alone, beats of bursts issued for the
+       abandoned frame return after the new frame's requests (same ``ARID``)
+       and are stored as the start of the new frame, overwriting unread data.
+     - serious
+     - At every frame start a port stops requesting, drops its beats until
+       every outstanding burst has ended, empties its buffer, and only then
+       requests the new frame. Both Murphi models include the restart
+       (specification sections 3.6 and 12).
+     - ``murphi``: pixel reset with bursts outstanding and beats returned; no
+       old beat reaches the new frame.
+   * - 13
+     - Fixed 16-beat bursts cross a 4 KB boundary when a line stride is not a
+       multiple of 512 bytes (an overlay of 1,000 pixels with packed lines).
+     - serious
+     - Plane bases and strides are registers in units of 512 bytes, so every
+       burst is 512-byte aligned (specification section 3.2).
+     - The AXI model in every run checks each address for alignment and 4 KB
+       crossing.
+   * - 14
+     - Register writes between a commit and the next frame start were loaded
+       with the commit, giving a configuration that was never committed, and
+       a write at the copying edge could be captured half old and half new.
+     - serious
+     - A commit copies the register file into a committed set in clk_ring in
+       one cycle. The set is held until the pixel domain has loaded it, and a
+       commit while one is pending is refused (specification section 6.2).
+     - ``commit_sweep``: writes after a commit and before the frame start are
+       not shown until their own commit; a commit while pending is refused.
+   * - 15
+     - A core reset across a frame start that carries a commit leaves the core
+       with its old or default shadow against the new raster until the next
+       commit.
+     - serious
+     - The core loads its shadow from the pixel shadow at every frame start,
+       so it needs no load flag, and a domain reset reloads at the next frame
+       start (specification sections 2.3 and 6.2).
+     - ``reset_core`` with a commit taking effect while the core is in reset.
+   * - 16
+     - Resetting only the receiver of a toggle creates a false event or loses
+       a real one, depending on the number of earlier events.
+     - serious
+     - Commit and status cross as levels. A receiver leaving its own reset
+       adopts every synchronized toggle and level without an event
+       (specification section 2.3).
+     - ``reset_core``, ``reset_pix``, ``reset_ring`` after even and odd event
+       counts.
+   * - 17
+     - Discarding one group per cycle after an underflow never catches up,
+       because the raster also consumes one group per cycle, so the rest of
+       the line is either blank or shifted.
+     - serious
+     - The rest of the line after an underflow is border colour. Line marks
+       carry the line number and frame parity, and the timing generator
+       discards up to the next due line's mark (specification section 7.3).
+     - ``underflow``: the rest of the line is border, the next line matches.
