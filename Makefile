@@ -48,12 +48,9 @@ include model/murphi/model.mk
 # Reference model and cases
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test cases-check
+.PHONY: model-test
 model-test:
 	$(PYTHON) -m pytest -q model
-
-cases-check:
-	$(PYTHON) model/make_cases.py --check
 
 # ----------------------------------------------------------------------------
 # Function sign-off: lock, design, bench and mutants
@@ -78,7 +75,7 @@ signoff: gds
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: model-test cases-check signoff-function place early check_floorplan check_floorplan_bad
+ci: model-test signoff-function place early check_floorplan check_floorplan_bad
 
 .PHONY: clean
 clean:

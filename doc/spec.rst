@@ -269,7 +269,9 @@ When its outstanding count reaches 0, it empties its buffer and its unpacker,
 and only then requests the first burst of the new frame. Beats of an abandoned
 frame therefore never enter the new one, although the new bursts carry the
 same ``ARID``. In normal operation every port is idle at the frame start, and
-the flush takes one cycle.
+the flush takes one cycle. Source lines that a frame never uses (below the
+last line its steps reach) are fetched as far as the buffers allow, and are
+dropped by the flush at the next frame start.
 
 3.7 Unpacking
 -------------
@@ -511,9 +513,11 @@ VB = 44 (VT = 4400).
 --------------------------------
 
 The timing generator reads one group from the FIFO on each active cycle of a
-displayed line. Outside active cycles it discards every head group that does
-not belong to a line still to come in the current frame, one per cycle, and
-stops at the line mark of the next active line of the current frame parity.
+displayed line. Outside active cycles, and in the active cycles of a line
+shown as border colour, it discards every head group that does not belong to
+a line still to come in the current frame, one per cycle, and stops at the
+line mark of the next active line of the current frame parity. A group
+belongs to the line of the last line mark before it.
 
 A line is displayed from the FIFO when the mark of that line is at the head at
 its first active cycle. If the mark is not there, or the FIFO is empty at any
@@ -563,9 +567,9 @@ file, not the shadows.
 Address  Name                Bits    Default    Meaning
 =======  ==================  ======  =========  ====================================================
 0x00     ID                  15:0    0x4F56     block identity, read-only
-0x01     CTRL                5:0     0x0030     MAIN_EN, PIP_EN, OV0_EN, OV1_EN, HS_POL, VS_POL
+0x01     CTRL                5:0     0x0030     bits 0 to 5: MAIN_EN, PIP_EN, OV0_EN, OV1_EN, HS_POL, VS_POL
 0x02     COMMIT              0       0          write 1 commits, reads PENDING
-0x03     STATUS              2:0     0          UNDERFLOW, READ_ERROR, COMMIT_REFUSED, write 1 clears
+0x03     STATUS              2:0     0          bit 0 UNDERFLOW, 1 READ_ERROR, 2 COMMIT_REFUSED, write 1 clears
 0x04     H_ACTIVE            10:0    1920       active groups per line
 0x05     H_FRONT             9:0     88         front porch groups
 0x06     H_SYNC              9:0     44         sync groups
