@@ -286,6 +286,7 @@ module orizaba_vmf #(
       .stride         (port_stride[port]),
       .width          (port_width[port]),
       .lines          (port_lines[port]),
+      .urgent_level   (core_shadow.qos_urgent),
       .frame_start    (frame_start),
       .request        (port_request[port]),
       .urgent         (port_urgent[port]),

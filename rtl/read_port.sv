@@ -19,6 +19,7 @@ module read_port #(
   input  logic [15:0]  stride,
   input  logic [12:0]  width,
   input  logic [12:0]  lines,
+  input  logic [6:0]   urgent_level,
   input  logic         frame_start,
 
   // Arbiter
