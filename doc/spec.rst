@@ -411,7 +411,11 @@ pixels inside the active area, and never stops the raster or the read path.
 
 The frame start is the first cycle of the raster's vertical front porch
 (section 7.2). The timing generator sends it to clk_core by a toggle, with a
-frame parity bit that alternates from frame to frame. On receiving it the core:
+frame parity bit that alternates from frame to frame. The core sees the
+toggle change in cycle E. It loads its shadow and parity, latches the
+counters and drops every group in flight in cycle E+1, pulses ``frame_start``
+to the read ports and planes in cycle E+2, and issues the first group of the
+new frame in cycle E+3 at the earliest. In all, on receiving it the core:
 
 * loads its shadow from the pixel shadow, which is stable for the whole frame,
 * flushes the read ports (section 3.6) and the compositor,
@@ -450,7 +454,9 @@ for a commit within a few cycles of the frame start is not specified, but both
 domains always change on the same frame.
 
 After a pixel reset, the first frame start loads the committed set whatever
-the generation. After a core reset, the first frame start loads the pixel
+the generation. Its frame toggle flips eight clk_pix cycles after the reset
+ends, so that the core, which ignores the pixel domain for three of its own
+cycles after seeing it leave reset, never misses it. After a core reset, the first frame start loads the pixel
 shadow as at every frame start.
 
 6.3 Status
@@ -745,7 +751,7 @@ reads the padding beats after the last beat of each line too, and drops them.
 -----------
 
 An unpacker hands on six pixels per chunk with ``chunk_valid`` and
-``chunk_ready``. Pixel q of the chunk sits at bits [20q+19:20q]. From a luma
+``chunk_ready``. It drops its state and any chunk it holds at ``frame_start``. Pixel q of the chunk sits at bits [20q+19:20q]. From a luma
 or chroma port the sample is in the pixel's low 10 bits and the upper 10 bits
 are 0. From an overlay port the chunk holds Y and C as in section 4.
 ``chunk_last`` marks the last chunk of a source line, which holds

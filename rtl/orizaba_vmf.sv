@@ -173,6 +173,7 @@ module orizaba_vmf #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .pix_reset_n       (pix_rst_n),
+    .ring_reset_n      (ring_rst_n),
     .frame_toggle      (frame_toggle),
     .frame_parity      (frame_parity),
     .pixel_shadow      (pixel_shadow),
