@@ -252,9 +252,15 @@ cycle the write stage takes at most one beat, the head of a two-entry skid if
 the skid holds one, and otherwise the beat in the R input register. It writes
 the beat into the burst buffer of its ``RID`` at that port's write pointer,
 unless the port's unpacker reads the same buffer in that cycle. The buffers
-are single-port, so the read wins and the beat waits in the skid. The rule
-for ``RREADY`` and the skid's size were checked in the pipeline model of
-section 12.
+are single-port, so the read wins and the beat waits in the skid. The skid
+head always goes before the beat in the R input register.
+
+``RREADY`` for the next cycle is high when the skid will hold no beat after
+this cycle, or will hold one beat while ``RREADY`` is low now (the skid's
+next count plus the present ``RREADY`` is at most 1). It depends on registers
+only. The plan's simpler rule, lowering ``RREADY`` only while the skid is
+full, lets the skid overflow. Both rules were checked in the pipeline model
+of section 12.
 
 A beat with ``RRESP`` other than OKAY is used as returned and sets
 ``STATUS.READ_ERROR``. A beat with ``RID`` 6 or 7 is dropped and sets
