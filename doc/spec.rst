@@ -780,10 +780,37 @@ planes present the group's pixels exactly ``PLANE_LATENCY`` (8) cycles after
 the issue, and the blender presents the mixed pixels ``BLEND_LATENCY`` (4)
 cycles after that. A plane that is not enabled is always ready.
 
+Columns within a line run 0, ``LANES``, 2 x ``LANES`` and so on, because
+the planes step their source positions from group to group. Groups in flight
+at a frame start are dropped by frame control, since the planes already use
+the new frame's configuration. A plane's ``ready`` is low in the
+``frame_start`` cycle and for up to about ten cycles after, while its derived
+settings settle.
+
 The output queue packs the lanes into four-pixel FIFO entries, with the line
 mark, line number and frame parity on the first entry of each line.
 
-11.4 Crossings
+11.4 Line buffers
+-----------------
+
+Source line r of a plane may start filling when r < 3, or when r is at most
+j0 + 2 of the output line being produced (section 5.3). For PIP, once the
+window's part of a line has been issued, j0 of the next line counts instead,
+so that steps between 1 and 1.5 do not stall at line changes. Main video is
+ready for a line when its source line j1 is completely filled. PIP is ready
+when the line is outside its window, when the group has no lane inside it, or
+when the line has been primed.
+
+The PIP scaler reads its line buffers as a stream. For each group it finds E,
+the word of the last lane's chroma tap 2 x floor(i/2) + 2 + t, capped at the
+line's last word, and reads word R + 1 when E > R, where R is the last word
+read. Before a line's first covered group it reads word 0 alone. Every tap of
+a group lies within 10 pixels from 2 x floor(i0/2) of lane 0, and E advances
+by at most one word per group, so the newest word and the two before it hold
+every tap. Source widths below 2 act as 2, and a source height of 0 acts
+as 1.
+
+11.5 Crossings
 --------------
 
 Every signal between clock domains is listed below. Each passes through a
