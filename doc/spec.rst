@@ -136,10 +136,11 @@ rst_core_n     Read ports, arbiter, AR queue, R registers and skid, unpackers,
 rst_pix_n      Raster counters, pixel shadow, FIFO read side and pixel outputs
                return to their reset state. The write side sees the pixel domain
                in reset, returns its pointer to 0 and drops the frame in progress.
-               After the reset the raster starts at a frame start (line 0 of the
-               vertical front porch), the pixel shadow loads the committed set
-               there, and the frame start goes to the core, which flushes its read
-               ports (section 3.6) and starts the new frame.
+               Eight clk_pix cycles after the reset ends the raster starts at a
+               frame start (line 0 of the vertical front porch), the pixel shadow
+               loads the committed set there, and the frame start goes to the
+               core, which flushes its read ports (section 3.6) and starts the
+               new frame.
 rst_ring_n     The register file and the committed set return to their defaults,
                the status clear toggles and the counter copies to their reset
                values. The shadows in clk_pix and clk_core are left as they are
@@ -460,9 +461,11 @@ for a commit within a few cycles of the frame start is not specified, but both
 domains always change on the same frame.
 
 After a pixel reset, the first frame start loads the committed set whatever
-the generation. Its frame toggle flips eight clk_pix cycles after the reset
-ends, so that the core, which ignores the pixel domain for three of its own
-cycles after seeing it leave reset, never misses it. After a core reset, the first frame start loads the pixel
+the generation. It comes eight clk_pix cycles after the reset ends, so that
+the core, which ignores the pixel domain for three of its own cycles after
+seeing it leave reset, never misses it. During a pixel reset the loaded
+generation returned to clk_ring differs from the commit generation, so
+``COMMIT.PENDING`` stays 1 until that first load. After a core reset, the first frame start loads the pixel
 shadow as at every frame start.
 
 6.3 Status
@@ -473,7 +476,9 @@ through a ``sync_cell``. ``UNDERFLOW`` lives in clk_pix, ``READ_ERROR`` in
 clk_core and ``COMMIT_REFUSED`` in clk_ring. Writing 1 to a bit of ``STATUS``
 flips that bit's clear toggle, which returns to the source domain, and the
 source clears the bit. An event in the same source cycle as the clear sets the
-bit again. A status bit reads 1 within five clk_ring cycles of its event.
+bit again. A status bit reads 1 within five clk_ring cycles of its event,
+and reads 0 within eight clk_ring cycles of the write that clears it, after
+the toggle has gone to the source and the level has come back.
 
 7. Pixel FIFO and Timing Generator
 ==================================
