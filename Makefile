@@ -43,6 +43,8 @@ FORCE:
 include tools/tools.mk
 include tools/flow.mk
 include model/murphi/model.mk
+include flow/checks/checks.mk
+include tools/xcheck.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases

@@ -296,7 +296,7 @@ def test_generator_reproduces_the_committed_cases(tmp_path):
     items = [make() for make in make_cases.CASES]
     for item in items:
         make_cases.write_case(item, tmp_path / item.name)
-    committed = sorted(p.name for p in CASES_DIR.iterdir() if p.is_dir())
+    committed = sorted(p.name for p in CASES_DIR.iterdir() if (p / "case.txt").is_file())
     assert committed == sorted(item.name for item in items)
     for item in items:
         names = sorted(p.name for p in (CASES_DIR / item.name).iterdir())

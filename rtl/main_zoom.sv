@@ -527,7 +527,7 @@ module main_zoom
 
       assign read_data[line][bank] = macro_data[WORD_BITS-1:0];
 
-      assert property (@(posedge zoom_clk) disable iff (!rst_n) !(fill_hit && read_hit))
+      assert property (@(posedge zoom_clk) disable iff (rst_n !== 1'b1) !(fill_hit && read_hit))
         else $error("line buffer %0d bank %0d written and read in one cycle", line, bank);
     end
   end
@@ -790,7 +790,7 @@ module main_zoom
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge zoom_clk) disable iff (!rst_n) !(fill_accept && (luma_last != chroma_last)))
+  assert property (@(posedge zoom_clk) disable iff (rst_n !== 1'b1) !(fill_accept && (luma_last != chroma_last)))
     else $error("luma and chroma chunks disagree on the line end");
 
 endmodule

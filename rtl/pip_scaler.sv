@@ -543,7 +543,7 @@ module pip_scaler
     assign read_line_hit[line] = stream_read & ((2'(line) == read_top_buffer) | (2'(line) == read_bottom_buffer));
   end
 
-  assert property (@(posedge scaler_clk) disable iff (!rst_n) !(group_read && prime_read))
+  assert property (@(posedge scaler_clk) disable iff (rst_n !== 1'b1) !(group_read && prime_read))
     else $error("group read and prime read in one cycle");
 
   // --------------------------------------------------------------------------
@@ -589,7 +589,7 @@ module pip_scaler
 
     assign read_data[line] = macro_data[WORD_BITS-1:0];
 
-    assert property (@(posedge scaler_clk) disable iff (!rst_n) !(fill_hit && read_line_hit[line]))
+    assert property (@(posedge scaler_clk) disable iff (rst_n !== 1'b1) !(fill_hit && read_line_hit[line]))
       else $error("line buffer %0d written and read in one cycle", line);
   end
 
@@ -912,7 +912,7 @@ module pip_scaler
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge scaler_clk) disable iff (!rst_n) !(fill_accept && (luma_last != chroma_last)))
+  assert property (@(posedge scaler_clk) disable iff (rst_n !== 1'b1) !(fill_accept && (luma_last != chroma_last)))
     else $error("luma and chroma chunks disagree on the line end");
 
 endmodule

@@ -182,7 +182,7 @@ module pixel_fifo
   // Checks
   // --------------------------------------------------------------------------
 
-  read_when_empty : assert property (@(posedge read_clk) disable iff (!read_rst_n)
+  read_when_empty : assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
     !(read && read_empty));
 
 endmodule
