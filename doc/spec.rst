@@ -240,9 +240,17 @@ starting after the last port granted. One request is granted per cycle, and
 only when the AR queue has a free entry. The grant and the credit update
 happen in the same cycle.
 
+The refill and the cap apply first, and a grant then takes its 16 x 256
+from the capped value. Credits are 0 after reset, and the round-robin order
+then starts as if port 5 had the last grant. A port's request reflects its
+plane enable and urgency level of the previous cycle, so a request made
+before a frame start can be granted in the cycle after it, and that burst is
+flushed. A plane of width 0 or with 0 lines requests nothing.
+
 From a port's request, an idle arbiter drives ``m_axi_arvalid`` within four
 cycles: the request register, the grant, the AR queue entry and the AR output
-register.
+register. ``ARID``, ``ARADDR`` and ``ARQOS`` are 0 after reset and change
+only with a new request.
 
 3.5 R path
 ----------
@@ -766,7 +774,8 @@ An unpacker hands on six pixels per chunk with ``chunk_valid`` and
 or chroma port the sample is in the pixel's low 10 bits and the upper 10 bits
 are 0. From an overlay port the chunk holds Y and C as in section 4.
 ``chunk_last`` marks the last chunk of a source line, which holds
-W - 6 x (ceil(W/6) - 1) valid pixels.
+W - 6 x (ceil(W/6) - 1) valid pixels. Its other pixels carry whatever memory
+data follows the line in its beat.
 
 11.3 Compositor groups
 ----------------------
