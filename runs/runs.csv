@@ -1,0 +1,5 @@
+run,date,commit,stage,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,notes
+synth_lanes4,2026-12-25,a1afb22,synthesis,4,92530,39277.5,-310.2,-94799,,,,"ideal clocks, LVT RVT, hold not timed"
+synth_lanes3,2026-12-25,a1afb22,synthesis,3,85988,38168.6,-290.8,-29476,,,,"ideal clocks, LVT RVT, hold not timed, nearest 85000"
+synth_lanes2,2026-12-25,a1afb22,synthesis,2,74650,36596.6,-104.2,-5220,,,,"ideal clocks, LVT RVT, hold not timed"
+synth_lanes4_slvt,2026-12-25,a1afb22,synthesis,4,90837,39090.4,-151.3,-36707,,,,"ideal clocks, LVT RVT SLVT (8.7% SLVT), hold not timed"
