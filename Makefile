@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := ci
 
 BUILD   := build
-LANES   ?= 4
+LANES   ?= 3
 PYTHON  ?= python3
 CONFIG  := signoff/orizaba_vmf.toml
 THREADS ?= 8

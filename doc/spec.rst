@@ -663,9 +663,12 @@ counter read low then high is consistent.
 =======================
 
 The core counts, for each frame, the pixels it writes into the pixel FIFO and
-the clk_core cycles in which the FIFO was not full, from the first group
-written in the frame up to the frame's last group. Every written group counts
-four pixels. At the next frame start both counts are latched, ``FRAME_COUNT``
+the clk_core cycles in which the FIFO, with the output queue in front of it,
+could take another group, from the first group issued in the frame up to the
+frame's last group. Every written entry counts four pixels. A cycle in which
+the full FIFO holds the compositor back is not counted, and a cycle in which
+the compositor waits for a plane is, so the ratio measures the compositor's
+own rate whatever the pixel clock drains. At the next frame start both counts are latched, ``FRAME_COUNT``
 increments, and the counts restart. The latched values cross to clk_ring by a
 toggle and are held there for reading. A frame that was abandoned by a frame
 start latches the counts it reached.

@@ -424,8 +424,10 @@ module frame_control
   // Performance counters
   // --------------------------------------------------------------------------
 
-  // Cycles count from the first entry written in the frame to its last one,
-  // both included, and only while the FIFO is not full.
+  // Cycles count from the first group issued in the frame to its last one,
+  // both included, and only while the output queue in front of the FIFO has
+  // room for another group. A cycle the FIFO holds back is not counted, and
+  // a cycle that waits for a plane is.
   logic [29:0] entry_counter;
   logic [31:0] cycle_counter;
   logic        window_open;
@@ -451,12 +453,12 @@ module frame_control
       if (fifo_write) begin
         entry_counter <= entry_counter + 30'd1;
       end
-      if ((window_open || fifo_write) && !fifo_full) begin
+      if ((window_open || group_issue) && queue_room) begin
         cycle_counter <= cycle_counter + 32'd1;
       end
-      if (!pixel_reset_synced || (fifo_write && head_end)) begin
+      if (!pixel_reset_synced || (group_issue && group_next.frame_last)) begin
         window_open <= 1'b0;
-      end else if (fifo_write) begin
+      end else if (group_issue) begin
         window_open <= 1'b1;
       end
     end

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module orizaba_vmf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // Core clock and AXI4 read manager
   input  logic         clk_core,
