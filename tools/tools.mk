@@ -52,7 +52,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRH
 # Synthesis
 # ------------------------------------------------------------------------------
 
-LANES         ?= 4
+LANES         ?= 3
 SYNTH_DIR     ?= build/synth
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT  ?= medium
