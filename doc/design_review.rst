@@ -31,11 +31,13 @@ verification plan.
        blanking), and a 3.81 and a 4.0 compositor read the same.
      - serious
      - Two performance counters, pixels written into the pixel FIFO and core
-       cycles with the FIFO not full while a frame is in progress, read over
-       the ring (specification section 9). The goal is 0.95 x ``LANES``.
+       cycles in which the FIFO with the output queue in front of it could
+       take a group while a frame is in progress, read over the ring
+       (specification section 9). The goal is 0.95 x ``LANES``.
      - ``workload`` prints ``FIGURE pixels_per_cycle`` and checks the pixel
-       count against the frame size. A mutant that stalls a lane must miss
-       the goal.
+       count against the frame size. A planted lane stall of one cycle in ten
+       (sign-off fault ``lane_stall``) drops the figure from 3.00 to 2.73 and
+       fails the run.
    * - 2
      - With 32-bit overlay pixels at four pixels per cycle the overlay's
        single-port burst buffer was 95% busy, reads won, ``RREADY`` fell for
