@@ -40,10 +40,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline frozen at the trial netlist, see the floorplan run record.
-# Core 283.392 x 227.07 um inside a 2.16 um margin on every side.
-export DIE_AREA                = 0 0 287.712 231.39
-export CORE_AREA               = 2.16 2.16 285.552 229.23
+# Outline sized at the three-lane trial netlist, see the floorplan run record.
+# Core 279.666 x 223.83 um (5,179 sites by 829 rows) inside a 2.16 um margin.
+export DIE_AREA                = 0 0 283.986 228.15
+export CORE_AREA               = 2.16 2.16 281.826 225.99
 
 export PRE_FLOORPLAN_TCL       = $(FLOW_SCRIPTS)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -138,3 +138,15 @@ in the working tree, before the read-path units were committed. The outline
 must be checked again on the first committed netlist. The routing of the
 channels is judged only by a trial global route (see the placement run
 record), and the power grid only by its connectivity, not by IR drop.
+
+Outline at three lanes
+======================
+
+The sizing rule then set ``LANES`` to 3 (85,988 cells, see the record of the
+first synthesis), which lowers the cell area to about 12,608 um2 by LEF sizes
+(12,552.8 um2 by Liberty, scaled by the 1.0044 ratio seen at four lanes). With
+the 26,190.4 um2 of macros, 62% needs 62,578 um2 of core. The widest core
+within 1.25:1 is 5,179 sites by 829 rows, 279.666 x 223.83 um (aspect 1.249,
+62,597 um2, 61.98%). The die keeps its 2.16 um margin, 283.986 x 228.15 um.
+The line-buffer row keeps its order and loses about 0.6 um from each channel.
+

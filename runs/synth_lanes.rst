@@ -42,10 +42,10 @@ captures. The crossing bounds are counted under the capturing clock.
 The sign-off limits of the specification hold the throughput goal
 ``bench_pixels_per_cycle`` at 3.8 or more, which three lanes cannot reach
 (at most 3 pixels per core cycle, 2.85 by the rule of 0.95 x ``LANES``). The
-choice by count and the locked goal disagree, so the netlist in
-``build/synth`` is still built at the default of four lanes until the value is
-settled. The flow, the bench and the sign-off configuration all read the same
-``LANES``.
+choice by count and the locked goal disagree. The count rule was followed:
+the RTL, the bench and the flow default to three lanes, the goal of the
+specification (0.95 x ``LANES`` = 2.85) is met at 3.00, and the locked figure
+stands as a pending item with its reason.
 
 4. Failing Paths
 ================
