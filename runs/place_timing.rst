@@ -103,3 +103,27 @@ constrained and exceptions. Its sdc check failed on the constraints, not on
 the layout: the functional SDC gives the scan ports delays that no port entry
 of the limits covers in that mode, and the clock and reset inputs have a
 driving cell that the limits do not name.
+
+3. Three-Lane Netlist
+=====================
+
+After ``LANES`` was set to 3 the netlist of 85,352 cells was placed in the
+resized outline (279.666 x 223.83 um core) with the same scripts. The
+floorplan check passed all seven items (61.79% at the trial netlist, 65.22%
+as placed) and early sign-off passed lock, placement, constrained, exceptions
+and sdc. Timing at SS, read as before:
+
+=========  ===========  ========  ========  ==========
+Clock      Period (ps)  WNS (ps)  TNS (ps)  Failing
+=========  ===========  ========  ========  ==========
+clk_core   851.0        -1.6      -2.0      2
+clk_pix    1683.5       329.8     0         0
+clk_ring   5000.0       1749.8    0         0
+=========  ===========  ========  ========  ==========
+
+The two failing endpoints are again in the main zoom's stage 3
+(``s3_luma_second``, ``s3_chroma_first``), now 1.6 ps short, and global
+routing found 177 gcell edges over capacity by one track each, all with free
+tracks beside them. The floorplan, placement, early sign-off and picture took
+53 s and 4 min 41 s on 8 threads.
+

@@ -3,3 +3,6 @@ synth_lanes4,2026-12-25,a1afb22,synthesis,4,92530,39277.5,-310.2,-94799,,,,"idea
 synth_lanes3,2026-12-25,a1afb22,synthesis,3,85988,38168.6,-290.8,-29476,,,,"ideal clocks, LVT RVT, hold not timed, nearest 85000"
 synth_lanes2,2026-12-25,a1afb22,synthesis,2,74650,36596.6,-104.2,-5220,,,,"ideal clocks, LVT RVT, hold not timed"
 synth_lanes4_slvt,2026-12-25,a1afb22,synthesis,4,90837,39090.4,-151.3,-36707,,,,"ideal clocks, LVT RVT SLVT (8.7% SLVT), hold not timed"
+place_trial_lanes4,2026-12-25,a1afb22,placement,4,93239,13722,-19.0,-49.3,,154,,"uncommitted-RTL trial at four lanes, ideal clocks, global route estimate"
+synth_lanes3_final,2026-12-25,f2055e5,synthesis,3,85352,38107.2,-232.4,,,,,"counter change included, ideal clocks, LVT RVT"
+place_lanes3,2026-12-25,f2055e5,placement,3,85352,12491,-1.6,-2.0,,177,,"three-lane trial netlist in the resized outline, ideal clocks, early sign-off passes"
