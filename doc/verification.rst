@@ -1,0 +1,473 @@
+.. ============================================================================
+.. verification.rst
+.. Testbench, runs and coverage of the block
+.. ============================================================================
+
+=============================
+Orizaba-VMF Verification Plan
+=============================
+
+1. Testbench
+============
+
+The top-level testbench ``orizaba_vmf_tb`` was written from the Orizaba-VMF
+Block Specification and the test-case files, without the RTL bodies. It drives
+the block at its real clocks from its pins alone, checks every output in every
+cycle, and compares every pixel group with an expected frame. The block stands
+once, as ``dut``, with ``LANES`` at its default and ``scan_en`` and ``scan_in``
+held at 0. A bench parameter ``LANES``, kept equal to that default (now 3),
+sets the throughput goal.
+
+A run is chosen with ``+test=NAME``. It prints ``BENCH PASS`` as its last line
+only when every check passed and every coverage bin that the run is
+responsible for was reached. Any failed check prints ``BENCH FAIL`` with the
+time and the reason, and the run ends with ``$error``, or with ``$fatal``
+after twelve failures. A watchdog ends a run after 400 us of simulated time.
+The bench reads files but writes none, uses no DPI and reaches nowhere inside
+``dut``.
+
+1.1 Files
+---------
+
+The bench is made of the files below, which ``tb/bench.f`` lists after the
+RTL and the macro models.
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+``tb/bench_pkg.sv``        Register map, memory pattern, arithmetic of
+                           specification section 5,
+                           setups, case loader, state shared by the modules,
+                           failure count and coverage bins
+``tb/axi_memory.sv``       AXI4 read fabric model and its protocol checks
+``tb/ring_master.sv``      Ring driver and a model of one node of section 8.1
+``tb/pixel_monitor.sv``    Raster checker and capture of active groups
+``tb/scoreboard.sv``       Comparison of each group with the expected frame
+``tb/bench_tests.sv``      Test sequences, as static tasks of one class
+``tb/orizaba_vmf_tb.sv``   Top module, clocks, resets and the block
+=========================  ====================================================
+
+The test sequences sit in a class because the simulator compiles a class task
+once, where a module task is copied into every caller. Kept in the module,
+the sequences made the generated model six times larger and its build took
+six minutes.
+
+1.2 Clocks and resets
+---------------------
+
+``clk_core``, ``clk_pix`` and ``clk_ring`` run at 0.851 ns, 1.6835 ns and
+5.0 ns, each from a start phase drawn from ``+seed``. Edges are placed on
+absolute times, so rounding to the 1 ps precision never accumulates.
+``+period_ns`` sets the ``clk_core`` period and scales the other two clocks,
+the reset lengths and the sweep offsets by the same factor, which keeps the
+clock ratios that the function depends on.
+
+A run may lengthen one low phase of ``clk_ring`` to place a ring edge on a
+chosen time. The commit sweep uses this for its 0.1 ns steps and the underflow
+run for its random phases. The three domains are asynchronous, so this is a
+phase step and no timing event.
+
+All three reset pins are low at time 0. Each run releases them, writes its
+setup over the ring, commits it and pulses ``rst_pix_n``, so that the first
+frame start loads the new set at once (specification section 6.2) instead of
+after the 16.7 ms default frame.
+
+1.3 Fabric
+----------
+
+The fabric model is reset with ``rst_core_n``. It accepts AR requests under a
+settable ``ARREADY`` (always, a percentage, or held low), returns the 16 beats
+of each burst with ``RLAST`` after a settable latency and spread, and keeps the
+order within an ID. Beats of different IDs are interleaved at random, rotated
+so that no two beats in a row share an ID where that is possible, or returned
+as unbroken bursts in request order. ``RVALID`` gaps, a hold of ``RVALID`` per
+ID, bursts with ``RRESP`` SLVERR and stray beats with ``RID`` 6 or 7 can be
+switched on. The data of every beat is the memory pattern of the test-case
+contract.
+
+Every AR request is checked for ``ARLEN`` 15, ``ARSIZE`` 5, INCR, ``ARCACHE``
+0011, ``ARPROT`` 010, ``ARQOS`` 0000 or 1000, a 512-byte aligned address, no 4
+KB crossing, ``ARID`` 0 to 5 and at most four bursts outstanding per ID. The
+address must be the next burst of the port's frame under specification section
+3.2, or the first burst of a frame of a committed set. The first request of
+each port in a frame must carry ``ARQOS`` 1000 whenever ``QOS_URGENT`` is above
+0, because the flush leaves the port empty. Every request must carry 0000 while
+``QOS_URGENT`` is 0, and 1000 while it is above the 64 beats of a buffer.
+``ARVALID`` and ``RREADY`` must be low from five cycles after ``rst_core_n``
+falls to three cycles after it rises, and a pending AR request may not change
+or be withdrawn before ``ARREADY`` outside that window. The model counts the
+cycles with ``RREADY`` low, and those with ``RVALID`` high as well.
+
+1.4 Ring master
+---------------
+
+The ring master sends packets from a queue, one word per ``clk_ring`` cycle,
+back to back or with idle cycles and lone headers between them. A node model
+predicts every output word from the input two cycles earlier: the header with
+``HOPS`` decremented, unchanged, or with ``RESPONSE`` set, and the data word
+unchanged when the packet is forwarded. The output must match in every cycle,
+``ring_out_data`` must be 0 while ``ring_out_valid`` is low, and both must be
+0 from five cycles after ``rst_ring_n`` falls until a served word can leave.
+Words in the first two cycles after the pin rises are expected to be dropped.
+The data word of a served packet is returned to the test, which checks it.
+
+1.5 Pixel bus and expected frames
+---------------------------------
+
+The pixel monitor predicts ``pix_de``, ``pix_hs`` and ``pix_vs`` for every
+``clk_pix`` cycle from the raster of specification section 7.2 and the set that the frame
+should show. After a pixel reset it waits for the first output that is not 0
+and locks the raster there, with the committed set. The outputs must be 0 from
+five cycles after ``rst_pix_n`` falls to three cycles after it rises, and
+``pix_data`` must be 0 outside ``pix_de``.
+
+A commit accepted within 25 ns of a frame start may take effect at that frame
+or at the next one. For such a frame the monitor follows both sets and keeps
+the one that the outputs show, first by the raster and then by the first
+active group. A commit must take effect by the frame after the one it met.
+
+The scoreboard compares every active group with the expected frame of the set
+shown. A line may match the expected frame up to a group and be border colour
+from there to its end, as specification section 7.3 allows after an underflow.
+A run that allows no underflow fails on such a line. Any other group is a
+failure.
+
+Expected frames of the test cases come from ``expected.hex`` of each case in
+``tests/cases``. Frames of the bench's own setups are computed by the bench
+from specification section 5 and the memory pattern. The two readings of the
+specification agree on every group of all fifteen cases, and the ``windows``
+and ``scaling`` runs compare them again for every case up to 2048 groups.
+
+2. Runs
+=======
+
+The twelve runs are listed below with the requirement, review finding
+(Orizaba-VMF Design Review) or specification section that each one serves.
+Every run also checks, in
+every cycle, the AR requests and reset windows of section 1.3, the ring
+protocol of section 1.4 and the raster of section 1.5.
+
+====================================  ==========================================
+Run                                   Serves
+====================================  ==========================================
+``+test=workload``                    findings 1 and 9, throughput goal
+``+test=reset_core``                  reset requirement, findings 4, 15, 16
+``+test=reset_pix``                   reset requirement, findings 4, 16
+``+test=reset_ring``                  reset requirement, findings 4, 16
+``+test=reset_min +seed=3``           reset requirement (minimum lengths)
+``+test=commit_sweep``                findings 3 and 14
+``+test=underflow +seed=5``           findings 5, 6 and 17
+``+test=axi_interleave +seed=7``      findings 2 and 13
+``+test=murphi``                      finding 12, section 12.4
+``+test=windows``                     finding 11, section 5
+``+test=scaling``                     section 5
+``+test=registers``                   section 8
+====================================  ==========================================
+
+2.1 workload
+------------
+
+Case ``workload`` runs the 8K60 line timing on 16 lines with all six ports:
+main video zoomed 2x, PIP reduced by 3/2, and both overlays. The run prints
+this plane set and its need of beats per ``clk_core`` cycle at ``LANES`` pixels
+per cycle (7,744 beats a frame, 0.189 beats per cycle at three lanes), against
+the one beat that the R channel carries. Every group of two whole frames must
+match the case, with no underflow. After the third frame start the counters are
+read over the ring: ``PIX_COUNT`` must equal 4 x ``H_ACTIVE`` x ``V_ACTIVE``,
+``FRAME_COUNT`` must have advanced by 2, and ``PIX_COUNT`` / ``CYCLE_COUNT``,
+printed as ``FIGURE pixels_per_cycle``, must be at least 0.95 x ``LANES`` and
+at most ``LANES``.
+
+2.2 reset_core
+--------------
+
+``rst_core_n`` is pulsed alone in the middle of a frame of ``traffic``, once
+after an odd and once after an even number of commits and ``READ_ERROR``
+clears, each time with an uncommitted register write pending. ``ARVALID`` and
+``RREADY`` must stay low in the reset, every line that starts after it must be
+border colour until the next frame start, ``UNDERFLOW`` must be set, and the
+next two frames must be exact. A ring read in the first ``clk_ring`` cycle
+after the rise must be served, and a beat with ``RID`` 6 or 7 offered from the
+first ``clk_core`` cycle must be taken and set ``READ_ERROR``. Last, a commit
+is made whose frame start falls inside a core reset: the pixel domain shows
+the new set at once and both domains show it from the next frame start.
+
+2.3 reset_pix
+-------------
+
+``rst_pix_n`` is pulsed alone in mid-frame, after an odd and after an even
+number of commits and ``UNDERFLOW`` clears, with an uncommitted write pending.
+The pixel bus must be 0 in the reset. ``COMMIT`` must read 1 during the reset,
+and a commit made then must be refused with data 1 and copy nothing. The
+raster must restart at a frame start with the committed set, the second frame
+after the reset must be exact, and a ring read in the first cycle after the
+rise must be served.
+
+2.4 reset_ring
+--------------
+
+``rst_ring_n`` is pulsed alone in mid-frame after an odd number of commits and
+status clears since the last ring reset, with both status bits set, and later
+after an even number, with both bits clear. An uncommitted write is pending
+each time. Ring words in the first two cycles after the rise must be dropped
+and the word in the third served. Every register must read its default, the
+status bits must keep the value held by their sources, the picture must go on
+undisturbed, and the next commit must be accepted and shown.
+
+2.5 reset_min
+-------------
+
+Every reset is applied at its minimum length of specification section 2.4: all
+three from time 0 with the clocks at random phases, ``rst_pix_n`` in each of 8
+``clk_pix`` cycles after a frame start (frame toggle in flight), ``rst_core_n``
+in each of 12 ``clk_core`` cycles after a frame start, ``rst_ring_n`` in each
+of 6 ``clk_ring`` cycles after a commit that meets a frame start (commit
+generation in flight), ``rst_pix_n`` in each of 6 cycles after a commit, and
+all three at once and at random overlaps. After each, a frame must be shown
+exactly.
+
+2.6 commit_sweep
+----------------
+
+201 commits are placed from 10 ns before to 10 ns after a frame start in
+0.1 ns steps. They alternate between two border-colour sets that differ in
+sync polarity, so the pixel domain's choice shows on the raster, and in
+border colour, so the core's choice shows in the picture. The registers of
+the next set are written after each commit and before its frame start. Each
+commit must show completely in the frame it met or in the next one, and the
+outcome must change only once along the sweep. Before the sweep a second
+commit while the first is pending must be refused with data 1 and copy
+nothing, and ``PENDING`` and ``COMMIT_REFUSED`` are read back.
+
+2.7 underflow
+-------------
+
+``RVALID`` is withheld for 500 ``clk_core`` cycles from the first active cycle
+of a line of 960 pixels, longer than a burst buffer holds. The line must break
+part way and stay border colour to its end, and the next line and the next
+frame must be exact. Then ``ARREADY`` is held low from each frame start for a
+searched number of cycles, so that the first line is 1 to 3 ``clk_pix`` cycles
+late, 200 times at random ring phases. ``UNDERFLOW`` must read 1 exactly when a
+line broke, and a write of 1 must clear it.
+
+2.8 axi_interleave
+------------------
+
+All six ports run with a full-screen overlay while the fabric interleaves beats
+at random and then rotates them, with latency spread, ``RVALID`` gaps and
+``ARREADY`` low in 30% of cycles, and then returns unbroken bursts. No
+underflow is allowed, every ordered pair of IDs must have been interleaved, and
+the ``RREADY``-low cycles are reported. A burst with SLVERR must be used as
+returned and set ``READ_ERROR``, and beats with ``RID`` 6 and 7 must be dropped
+and set it. Last, only one port is given credit (a ``QOS_RATE`` of 0xFF, the
+others 0): port 4 with ``QOS_URGENT`` at 0, so that no port is urgent, and then
+port 1 with ``QOS_URGENT`` at 127, so that every port is. That port must win
+every grant it asks for, so its bursts of the frame, up to four, must be the
+first requests of every frame.
+
+2.9 murphi
+----------
+
+The counterexamples of the read path models (specification section 12.4) are
+replayed on the design:
+
+* a pixel reset while port 0 has a burst partly returned and another queued,
+  with ``RVALID`` held past the new frame start and the new frame reading
+  other addresses (12.4.3 and 12.4.4),
+* frame starts with bursts in flight and beats arriving around them (12.4.3,
+  12.4.5),
+* unbroken bursts at full rate against buffer reads (12.4.1, 12.4.2),
+* source lines below the picture left in the buffers at every frame start
+  (12.4.6).
+
+No beat of an abandoned frame may be shown, and the frames after each case
+must be exact. The run ends with planes switched off and on again between
+frames (main video off, all on, overlays off, main video alone, all on), with
+every frame exact.
+
+2.10 windows and scaling
+------------------------
+
+Each case is written over the ring, committed, and compared for the number of
+frames in its ``case.txt``, with no underflow. ``windows`` runs ``windows``
+(overlays written at x = 100 and x = 101), ``alpha_low``, ``alpha_high`` and
+``border``. ``scaling`` runs the six ``zoom_edges`` and three ``pip_steps``
+cases and the bench's own ``clamp`` set, whose source widths are written
+above the line buffers (0xFFE and 0x7FE) and must fetch 10 and 4 bursts a
+line.
+
+2.11 registers
+--------------
+
+The run reads the default of all 256 addresses, writes FFFF, 0 and the
+default to every address and reads each back for width and read-only bits,
+and checks that bit 0 of window and width registers is 0. It sends packets for
+other nodes with ``HOPS`` from 1 to 63, packets with ``RESPONSE`` set, lone
+headers and back-to-back packets, and reads the counters low then high.
+
+2.12 Run lengths
+----------------
+
+The lengths below were measured on the RTL at three lanes with the simulator
+that the sign-off command uses, built once in about 15 s. All twelve runs
+together take about 5 s.
+
+===========================  =================  ==================  =========
+Run                          Simulated time     clk_core cycles     Wall time
+===========================  =================  ==================  =========
+workload                     182.8 us           214,759             1.7 s
+reset_core                   10.8 us            12,736              0.2 s
+reset_pix                    7.2 us             8,513               0.1 s
+reset_ring                   15.7 us            18,433              0.1 s
+reset_min                    24.9 us            29,274              0.2 s
+commit_sweep                 22.3 us            26,231              0.1 s
+underflow                    110.6 us           129,980             0.6 s
+axi_interleave               13.3 us            15,586              0.2 s
+murphi                       20.6 us            24,230              0.4 s
+windows                      15.3 us            17,949              0.3 s
+scaling                      53.0 us            62,291              0.4 s
+registers                    11.6 us            13,631              0.1 s
+===========================  =================  ==================  =========
+
+3. Built-in Setups
+==================
+
+The runs that do not use a case use the setups below. Their frames are
+computed by the bench.
+
+===================  ===========================  ================================================
+Setup                Raster (groups, lines)       Planes
+===================  ===========================  ================================================
+``traffic``          12 + 8, 4 + 14               Main 24 x 3 zoomed 2x, PIP 12 x 3 in a 12 x 2
+                                                  window, overlay 0 full screen at alpha 0xC0,
+                                                  overlay 1 16 x 2 at 0x7F
+``traffic_moved``    as ``traffic``               Every base 0x100 units higher
+``traffic_tall``     as ``traffic``               Main source of 8 lines, 3 of them used
+``short_raster``     4 + 8, 2 + 6                 Overlay 0 full screen at 0xFF, overlay 1 8 x 1
+                                                  at 0x40
+``credit_port4``,    as ``traffic``               Credit rate 0xFF for port 4 or 1, 0 for the
+``credit_port1``                                  others, ``QOS_URGENT`` 0 or 127
+``main_off`` and     as ``traffic``               Planes switched off and on between frames
+four more
+``sweep_a``,         2 + 8, 1 + 2                 Border colour only, sync active high or low
+``sweep_b``
+``sweep_long``       2 + 8, 24 + 2                Border colour only, for the refused commit
+``wide``             240 + 208, 2 + 2             Overlay 0 of 960 x 2 (80 beats a line)
+``clamp``            256 + 40, 2 + 6              Main 0xFFE wide 1:1, PIP 0x7FE wide at 3/2 in
+                                                  a 1024 x 2 window
+===================  ===========================  ================================================
+
+4. Coverage Bins
+================
+
+Each run counts the situations below and prints every bin at its end. A run
+fails if a bin it is responsible for stays at 0. Sections are those of the
+specification.
+
+==============================================  ==================  ===========================
+Bin                                             Run                 Serves
+==============================================  ==================  ===========================
+``finding1_pixels_per_cycle_read``              workload            finding 1
+``finding9_workload_planes_within_r_port``      workload            finding 9
+``plane_main_video``, ``plane_pip``,            workload            section 5
+``plane_overlay0``, ``plane_overlay1``
+``req_reset_core_alone``                        reset_core          reset requirement
+``req_access_after_core_reset``                 reset_core          reset requirement
+``finding4_core_reset_after_odd``, ``_even``    reset_core          finding 4, 16
+``finding15_commit_during_core_reset``          reset_core          finding 15
+``req_reset_pix_alone``                         reset_pix           reset requirement
+``req_access_after_pix_reset``                  reset_pix           reset requirement
+``finding4_pix_reset_after_odd``, ``_even``     reset_pix           finding 4, 16
+``spec_commit_refused``                         reset_pix,          section 6.2
+                                                commit_sweep
+``req_reset_ring_alone``                        reset_ring          reset requirement
+``req_access_after_ring_reset``                 reset_ring          reset requirement
+``finding4_ring_reset_after_odd``, ``_even``    reset_ring          finding 4, 16
+``req_reset_random_start``                      reset_min           reset requirement
+``req_reset_pix_min_frame_toggle``              reset_min           reset requirement
+``req_reset_core_min_frame_toggle``             reset_min           reset requirement
+``req_reset_ring_min_commit_transfer``          reset_min           reset requirement
+``req_reset_pix_min_commit_transfer``           reset_min           reset requirement
+``req_reset_together_min``                      reset_min           reset requirement
+``finding3_commit_at_frame``                    commit_sweep        finding 3
+``finding3_commit_next_frame``                  commit_sweep        finding 3
+``spec_commit_pending``                         commit_sweep        finding 14
+``finding5_underflow_mid_line``                 underflow           finding 5, 17
+``finding5_underflow_line_start``               underflow           finding 5
+``finding5_next_line_recovered``                underflow           finding 5, 17
+``finding6_underflow_1_cycle``, ``_2_cycles``,  underflow           finding 6
+``_3_cycles``
+``spec_underflow_cleared``                      underflow           section 6.3
+``finding2_every_id_pair_interleaved``          axi_interleave      finding 2
+``finding2_bursts_unbroken``                    axi_interleave      finding 2
+``spec_read_error_rresp``, ``_rid``             axi_interleave      section 3.5
+``model_pixel_reset_with_beats_outstanding``    murphi              finding 12, section 12.4.3
+``model_frame_start_with_bursts_outstanding``   murphi              section 12.4.3, 12.4.5
+``model_skid_full``                             murphi              section 12.4.1, 12.4.2
+``model_flush_with_beats_stored``               murphi              section 12.4.6
+``spec_planes_switched``                        murphi              section 3.6
+``spec_credit_ranking``                         axi_interleave      section 3.4
+``spec_width_clamp``                            scaling             section 5.8
+``finding11_window_x_101_acts_as_100``          windows             finding 11
+``alpha_corner_00``, ``_7f``, ``_80``, ``_ff``  windows             section 5.7
+``spec_every_register_read``                    registers           section 8.2
+``spec_ring_hops_forwarded``                    registers           section 8.1
+``spec_ring_response_forwarded``                registers           section 8.1
+``spec_ring_lone_header``                       registers           section 8.1
+``spec_counter_low_then_high``                  registers           section 8.2
+==============================================  ==================  ===========================
+
+5. Running
+==========
+
+The sign-off command builds the bench with the design's files, the macro
+models and the files of section 1.1, top ``orizaba_vmf_tb``, time scale
+1ns/1ps, and runs each entry of the table in section 2 with ``+period_ns``
+added. ``tb/bench.f`` lists every file, the platform's sequential cell models
+for the clock gate included, for a run by hand in either simulator. Other
+plusargs are ``+seed=N``, ``+cases=A,B`` for the two case runs,
+``+sweep_steps=N``, ``+phases=N``, ``+offsets=N``, ``+watchdog_ns=T`` and
+``+failure_limit=N``.
+
+6. Not Checked
+==============
+
+The following is not checked by the bench.
+
+* ``LANES`` other than the design's default. The bench has no way to set it
+  without overriding a parameter of ``dut``.
+* Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read.
+* Case ``width_clamp``. Its main video needs a new 3,840-pixel source line for
+  every output line, which the unpacker moves at six pixels per ``clk_core``
+  cycle (640 cycles), while its line lasts 288 ``clk_pix`` cycles (570
+  ``clk_core`` cycles). Line 2 underflows at some clock phases, so the case is
+  left out of the ``windows`` run until it is changed, and ``+cases=width_clamp``
+  still runs it. The bench's own ``clamp`` set covers the width clamps instead.
+* The upper halves of ``PIX_COUNT`` and ``CYCLE_COUNT`` at a value other than
+  0 and 1. A low then high read pair is checked only for consistency with the
+  frame size.
+* The latency from ``rst_pix_n`` rising to the first raster output, which the
+  specification leaves open. The bench reports it (12 ``clk_pix`` cycles) and
+  locks on it.
+* The arbiter's round-robin order among equal ports, and ``ARQOS`` of
+  requests other than those above, which depends on buffer levels that the
+  pins do not show. Urgent requests are counted and reported.
+* Exact cycles of the clear of a status bit, for which the specification gives
+  no bound. The bench reads the bit back 10 ``clk_ring`` cycles after the
+  write.
+* Windows that leave the active area, whose pixels specification section 5.8
+  leaves unspecified.
+* Which of the two frames a commit near a frame start takes effect in, which
+  specification section 6.2 leaves free. The bench checks only that the
+  outcome changes once along the sweep.
+* The number of bursts of each frame. Each address is checked for its place in
+  the frame, but a frame cut short by a frame start is not told apart from a
+  complete one.
+* Changes that show at no pin in these runs. With the runs above the
+  sign-off mutant check caught 25 of 30 mutants over all modules and 19 of 20
+  in control logic. The survivors were two clock-gate enables stuck at 1, the
+  delay of the first frame toggle after a pixel reset, an inverted first stage
+  of the ``READ_ERROR`` clear synchronizer, a read port's record of its
+  previous activity, and a change in how credits are cleared, which alters
+  the grant order among equal ports without breaking round robin at a frame
+  start.

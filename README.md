@@ -1,0 +1,79 @@
+# Orizaba-VMF
+
+Orizaba-VMF is the six-port video memory front end and bilinear compositor of
+an 8K television SoC, in ASAP7 at 1.175 GHz. It fetches main video, a
+picture-in-picture plane and two overlays over one AXI4 read manager port,
+zooms, scales and alpha-blends them four pixels per core cycle, and hands the
+result to the display engine through an asynchronous FIFO on a 594 MHz pixel
+clock. Configuration arrives over a 16-bit register ring at 200 MHz. The
+block is one flat level, `orizaba_vmf`, with 18 SRAM macros and sixteen scan
+chains.
+
+![Placed trial netlist](runs/placed.png)
+
+## Targets and results
+
+The table compares the specification's targets with the latest measured
+figures. Each figure names the run that made it; run records are in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells at `LANES` = 4 (planned 85,000) | 2 to 4 lanes, nearest 85,000 | 93,239 | `runs/place_floorplan.rst` (trial netlist) |
+| Throughput, pixels per core cycle | at least 0.95 x `LANES` = 3.8 | 4.00 | bench `+test=workload` |
+| Placed clk_core WNS at SS | no worse than -43 ps | -19.0 ps | `runs/place_timing.rst` |
+| Outline aspect | at most 1.25 | 1.248 (core) | `runs/place_floorplan.rst` |
+| Utilization at the trial netlist | 62% | 62.0% | `runs/place_floorplan.rst` |
+| clk_core insertion delay | at most 380 ps | not routed yet | |
+| Skew outside the schedule | at most 60 ps | not routed yet | |
+| Schedule offsets | within 15 ps, none beyond 120 ps | not routed yet | |
+| Hold buffers | under 7% of cell area | not routed yet | |
+| SLVT cells | at most 35% | not routed yet | |
+| Static IR drop | at most 2.5% per rail | not run | |
+| Sign-off in both modes at both corners | SIGNOFF PASS | not run | |
+
+The block is not signed off. What is closed and what is open is listed in
+the section below.
+
+## Status
+
+Closed: the specification, the read path models, the reference model, the
+RTL of every unit, the self-checking testbench (twelve runs, all passing in
+the simulator), the constraints for both modes, synthesis, the floorplan,
+scan insertion and placement of the trial netlist.
+
+Open: clock trees with the skew schedule, routing, the GDS and the first
+whole sign-off run.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface specification, design review, verification plan |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbench and the SRAM models |
+| `model/` | Python reference model, case generator, Murphi models of the read path |
+| `tests/cases/` | generated test cases and bad inputs for the project's own checks |
+| `constraints/` | SDC for modes `func` and `scan` |
+| `flow/` | floorplan, pin order, power grid, scan, placement and check scripts |
+| `signoff/` | sign-off configuration, locked limits and pending items |
+| `runs/` | table of runs and a record of each run that decided something |
+| `tools/` | tool-specific make includes, synthesis script and versions |
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the reference model's tests, the sign-off command's function checks
+(lock, design, bench and mutants), synthesis, the layout flow through
+placement, early sign-off of the placed design and the floorplan check, which
+is also seen to fail on a bad input. `make model` runs the Murphi models of
+the read path (it needs the Debian package `rumur`), and `make signoff`
+rebuilds the layout and runs the whole sign-off.
+
+Required tools: the sign-off command `signoff`, the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`, Verilator,
+OpenROAD-flow-scripts with the ASAP7 platform, Python 3 with pytest and
+NumPy, and GNU make. `build/` holds every generated file and is never
+committed.
