@@ -167,6 +167,13 @@ The resets may overlap in any way. After the last reset pin rises, the first
 ring word is accepted in the third clk_ring cycle. Words in the first two
 cycles are dropped.
 
+Where a reset pin changes between clock edges and no synchronizer goes
+metastable, as in simulation, the timing after ``rst_pix_n`` rises is exact.
+Let e0 be the first rising clk_pix edge that samples the pin high. The first
+raster cycle (h = 0, v = 0, the frame start) begins at the ninth edge after
+e0, and the registered pixel outputs show it from the tenth. In silicon each
+synchronizer may add one cycle.
+
 3. Memory Read Path
 ===================
 
@@ -412,8 +419,9 @@ Y = ``BORDER_Y`` and C = ``BORDER_CB`` for even n, ``BORDER_CR`` for odd n.
 5.8 Limits on the configuration
 -------------------------------
 
-Bit 0 of every window position, window width and source width register is
-fixed at 0, so a write of 101 reads back and acts as 100. Source widths above
+Bit 0 of every window column (``_WIN_X``), window width and source width
+register is fixed at 0, so a write of 101 reads back and acts as 100. Window
+lines (``_WIN_Y``, ``_WIN_H``) and source lines take any value. Source widths above
 the line buffer size act as the size (3,840 for main, 1,536 for PIP). Windows
 must lie inside the active area. A window that does not gives unspecified
 pixels inside the active area, and never stops the raster or the read path.
