@@ -62,3 +62,16 @@ The trial reads placement parasitics with the platform's wire values, at SS
 only. The -60 ps offset at FF (about -36 ps by the plan) and the skew among
 registers were not measured here. The netlist was the trial one of the
 floorplan run record.
+
+Three-Lane Netlist
+==================
+
+The trial was repeated on the three-lane netlist in the resized outline with
+``make cts_trial`` (54 s on 8 threads). The clk_core register tree reached
+338.4 to 356.4 ps (mean 346.5 ps, 17,179 sinks), clk_pix 246.9 ps and
+clk_ring 174.7 ps, all within 380 ps. The east-most line buffer
+(``u_pip_scaler.g_line[2]``, 350.8 um from the clk_core pin) arrived at
+256.0 ps, 90.5 ps before the register mean, and every SRAM arrived between
+77.5 and 104.5 ps early. The -60 ps offset of finding 8 is reachable with
+about 30 ps to spare at SS. The fast corner was not measured in this trial.
+
