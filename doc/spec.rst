@@ -247,8 +247,8 @@ starting after the last port granted. One request is granted per cycle, and
 only when the AR queue has a free entry. The grant and the credit update
 happen in the same cycle.
 
-The refill and the cap apply first, and a grant then takes its 16 x 256
-from the capped value. Credits are 0 after reset, and the round-robin order
+Ranking uses the credits held at the start of the cycle. The refill and the
+cap apply first, and a grant then takes its 16 x 256 from the capped value. Credits are 0 after reset, and the round-robin order
 then starts as if port 5 had the last grant. A port's request reflects its
 plane enable and urgency level of the previous cycle, so a request made
 before a frame start can be granted in the cycle after it, and that burst is

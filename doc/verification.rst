@@ -98,6 +98,14 @@ falls to three cycles after it rises, and a pending AR request may not change
 or be withdrawn before ``ARREADY`` outside that window. The model counts the
 cycles with ``RREADY`` low, and those with ``RVALID`` high as well.
 
+Credits are 0 after a core reset and round robin starts as if port 5 had the
+last grant (specification section 3.4). After every core reset, while every
+committed set gives its enabled ports one ``QOS_RATE``, the first request of
+each port must therefore come in ascending ``ARID`` order, before any port's
+second request. Every port is empty at that frame start, so the first round
+goes to urgent ports of equal credit, or with ``QOS_URGENT`` at 0 to ports of
+equal credit, and the granted port never ranks above the others.
+
 1.4 Ring master
 ---------------
 
@@ -120,6 +128,13 @@ should show. After a pixel reset it waits for the first output that is not 0
 and locks the raster there, with the committed set. The outputs must be 0 from
 five cycles after ``rst_pix_n`` falls to three cycles after it rises, and
 ``pix_data`` must be 0 outside ``pix_de``.
+
+The lock must fall on the exact raster start of specification section 2.4.
+The bench releases ``rst_pix_n`` between two ``clk_pix`` edges, so e0 is the
+next edge, the outputs show h = 0, v = 0 from e0 + 10, and the monitor, which
+samples the pins on the rising edge, sees them at the twelfth edge after the
+rise. Any other count fails. Where the pin happens to rise on an edge, the
+edge may or may not sample it, and 11 to 13 are accepted.
 
 A commit accepted within 25 ns of a frame start may take effect at that frame
 or at the next one. For such a frame the monitor follows both sets and keeps
@@ -259,11 +274,22 @@ at random and then rotates them, with latency spread, ``RVALID`` gaps and
 underflow is allowed, every ordered pair of IDs must have been interleaved, and
 the ``RREADY``-low cycles are reported. A burst with SLVERR must be used as
 returned and set ``READ_ERROR``, and beats with ``RID`` 6 and 7 must be dropped
-and set it. Last, only one port is given credit (a ``QOS_RATE`` of 0xFF, the
+and set it. Then only one port is given credit (a ``QOS_RATE`` of 0xFF, the
 others 0): port 4 with ``QOS_URGENT`` at 0, so that no port is urgent, and then
 port 1 with ``QOS_URGENT`` at 127, so that every port is. That port must win
 every grant it asks for, so its bursts of the frame, up to four, must be the
 first requests of every frame.
+
+Last, the ``credit_order`` set makes credit disagree with both the refill rate
+and round robin. Overlay 1 refills at 0xFF and overlay 0 at 0x01 per cycle,
+the other ports at 0, with ``QOS_CAP`` at 16 beats and no port urgent. The
+traffic frame lasts about 712 ``clk_core`` cycles, so at each frame start
+overlay 1 holds the cap of 4,096 and overlay 0 about 700, each counted from
+its last grant in the frame before. Overlay 1 must win the first grant, which
+takes its credit to 0, and overlay 0 the second, since overlay 1 regains only
+255 a cycle and the other ports hold 0. The first two requests of every frame
+from the second on must therefore carry ``ARID`` 5 and then 4. Ranking by rate
+would grant port 5 twice, and round robin after port 5 would grant port 0.
 
 2.9 murphi
 ----------
@@ -281,52 +307,61 @@ replayed on the design:
   (12.4.6).
 
 No beat of an abandoned frame may be shown, and the frames after each case
-must be exact. The run ends with planes switched off and on again between
-frames (main video off, all on, overlays off, main video alone, all on), with
-every frame exact.
+must be exact. The run then switches planes off and on again between frames
+(main video off, all on, overlays off, main video alone, all on), with every
+frame exact. Last, main video is switched off at a frame start while ports 0
+and 1 still have bursts in flight (a fabric latency of one frame less 60
+cycles), so that the two ports flush while inactive, and it is switched on
+again at the next commit. The two frames after that must be exact.
 
 2.10 windows and scaling
 ------------------------
 
 Each case is written over the ring, committed, and compared for the number of
 frames in its ``case.txt``, with no underflow. ``windows`` runs ``windows``
-(overlays written at x = 100 and x = 101), ``alpha_low``, ``alpha_high`` and
-``border``. ``scaling`` runs the six ``zoom_edges`` and three ``pip_steps``
-cases and the bench's own ``clamp`` set, whose source widths are written
-above the line buffers (0xFFE and 0x7FE) and must fetch 10 and 4 bursts a
-line.
+(overlays written at x = 100 and x = 101, odd window lines), ``alpha_low``,
+``alpha_high``, ``border`` and ``width_clamp``. The last has source widths
+written above the line buffers (0xFFF and 0x7FF) and a back porch of 200
+groups, so that each of its lines lasts 480 ``clk_pix`` cycles (about 950
+``clk_core`` cycles), well over the 640 cycles in which the unpacker moves a
+3,840-pixel main source line. ``scaling`` runs the six ``zoom_edges`` and
+three ``pip_steps`` cases and the bench's own ``clamp`` set, whose source
+widths are written above the line buffers (0xFFE and 0x7FE) and must fetch 10
+and 4 bursts a line.
 
 2.11 registers
 --------------
 
 The run reads the default of all 256 addresses, writes FFFF, 0 and the
 default to every address and reads each back for width and read-only bits,
-and checks that bit 0 of window and width registers is 0. It sends packets for
-other nodes with ``HOPS`` from 1 to 63, packets with ``RESPONSE`` set, lone
-headers and back-to-back packets, and reads the counters low then high.
+and checks that bit 0 of the window column, window width and source width
+registers is 0 and that window lines (``OV1_WIN_Y`` and ``PIP_WIN_H`` written
+with 101) keep it. It sends packets for other nodes with ``HOPS`` from 1 to
+63, packets with ``RESPONSE`` set, lone headers and back-to-back packets, and
+reads the counters low then high.
 
 2.12 Run lengths
 ----------------
 
 The lengths below were measured on the RTL at three lanes with the simulator
-that the sign-off command uses, built once in about 15 s. All twelve runs
-together take about 5 s.
+that the sign-off command uses, built once in about 20 s. All twelve runs
+together take about 6 s.
 
 ===========================  =================  ==================  =========
 Run                          Simulated time     clk_core cycles     Wall time
 ===========================  =================  ==================  =========
-workload                     182.8 us           214,759             1.7 s
+workload                     182.8 us           214,759             2.7 s
 reset_core                   10.8 us            12,736              0.2 s
 reset_pix                    7.2 us             8,513               0.1 s
-reset_ring                   15.7 us            18,433              0.1 s
-reset_min                    24.9 us            29,274              0.2 s
-commit_sweep                 22.3 us            26,231              0.1 s
-underflow                    110.6 us           129,980             0.6 s
-axi_interleave               13.3 us            15,586              0.2 s
-murphi                       20.6 us            24,230              0.4 s
-windows                      15.3 us            17,949              0.3 s
-scaling                      53.0 us            62,291              0.4 s
-registers                    11.6 us            13,631              0.1 s
+reset_ring                   15.7 us            18,433              0.2 s
+reset_min                    24.9 us            29,274              0.1 s
+commit_sweep                 22.3 us            26,231              0.2 s
+underflow                    110.6 us           129,980             0.5 s
+axi_interleave               15.7 us            18,435              0.1 s
+murphi                       24.3 us            28,502              0.5 s
+windows                      35.6 us            41,845              0.5 s
+scaling                      53.0 us            62,291              0.5 s
+registers                    11.8 us            13,807              0.1 s
 ===========================  =================  ==================  =========
 
 3. Built-in Setups
@@ -347,6 +382,9 @@ Setup                Raster (groups, lines)       Planes
                                                   at 0x40
 ``credit_port4``,    as ``traffic``               Credit rate 0xFF for port 4 or 1, 0 for the
 ``credit_port1``                                  others, ``QOS_URGENT`` 0 or 127
+``credit_order``     as ``traffic``               Credit rate 0x01 for port 4, 0xFF for port 5,
+                                                  0 for the others, ``QOS_CAP`` 16,
+                                                  ``QOS_URGENT`` 0
 ``main_off`` and     as ``traffic``               Planes switched off and on between frames
 four more
 ``sweep_a``,         2 + 8, 1 + 2                 Border colour only, sync active high or low
@@ -406,7 +444,9 @@ Bin                                             Run                 Serves
 ``model_skid_full``                             murphi              section 12.4.1, 12.4.2
 ``model_flush_with_beats_stored``               murphi              section 12.4.6
 ``spec_planes_switched``                        murphi              section 3.6
+``spec_plane_off_in_flight``                    murphi              section 3.6
 ``spec_credit_ranking``                         axi_interleave      section 3.4
+``spec_credit_order``                           axi_interleave      section 3.4
 ``spec_width_clamp``                            scaling             section 5.8
 ``finding11_window_x_101_acts_as_100``          windows             finding 11
 ``alpha_corner_00``, ``_7f``, ``_80``, ``_ff``  windows             section 5.7
@@ -425,7 +465,7 @@ models and the files of section 1.1, top ``orizaba_vmf_tb``, time scale
 1ns/1ps, and runs each entry of the table in section 2 with ``+period_ns``
 added. ``tb/bench.f`` lists every file, the platform's sequential cell models
 for the clock gate included, for a run by hand in either simulator. Other
-plusargs are ``+seed=N``, ``+cases=A,B`` for the two case runs,
+plusargs are ``+seed=N``, ``+cases=A,B`` for the two case runs, ``+trace_axi``,
 ``+sweep_steps=N``, ``+phases=N``, ``+offsets=N``, ``+watchdog_ns=T`` and
 ``+failure_limit=N``.
 
@@ -437,24 +477,20 @@ The following is not checked by the bench.
 * ``LANES`` other than the design's default. The bench has no way to set it
   without overriding a parameter of ``dut``.
 * Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read.
-* Case ``width_clamp``. Its main video needs a new 3,840-pixel source line for
-  every output line, which the unpacker moves at six pixels per ``clk_core``
-  cycle (640 cycles), while its line lasts 288 ``clk_pix`` cycles (570
-  ``clk_core`` cycles). Line 2 underflows at some clock phases, so the case is
-  left out of the ``windows`` run until it is changed, and ``+cases=width_clamp``
-  still runs it. The bench's own ``clamp`` set covers the width clamps instead.
 * The upper halves of ``PIX_COUNT`` and ``CYCLE_COUNT`` at a value other than
   0 and 1. A low then high read pair is checked only for consistency with the
   frame size.
-* The latency from ``rst_pix_n`` rising to the first raster output, which the
-  specification leaves open. The bench reports it (12 ``clk_pix`` cycles) and
-  locks on it.
-* The arbiter's round-robin order among equal ports, and ``ARQOS`` of
-  requests other than those above, which depends on buffer levels that the
-  pins do not show. Urgent requests are counted and reported.
-* Exact cycles of the clear of a status bit, for which the specification gives
-  no bound. The bench reads the bit back 10 ``clk_ring`` cycles after the
-  write.
+* The arbiter's order among equal ports other than in the first round after a
+  core reset, and ``ARQOS`` of requests other than those above, which depends
+  on buffer levels that the pins do not show. Urgent requests are counted and
+  reported.
+* The rates that the core shadow holds between a core reset and the next
+  frame start, which the specification does not give. The first-round check
+  of section 1.3 assumes that they are equal for every port.
+* The bound of eight ``clk_ring`` cycles on the clear of a status bit
+  (specification section 6.3). The bench reads the bit back 10 ``clk_ring``
+  cycles after the response to the write, so a clear that took a few cycles
+  longer would still pass.
 * Windows that leave the active area, whose pixels specification section 5.8
   leaves unspecified.
 * Which of the two frames a commit near a frame start takes effect in, which
@@ -463,11 +499,42 @@ The following is not checked by the bench.
 * The number of bursts of each frame. Each address is checked for its place in
   the frame, but a frame cut short by a frame start is not told apart from a
   complete one.
-* Changes that show at no pin in these runs. With the runs above the
-  sign-off mutant check caught 25 of 30 mutants over all modules and 19 of 20
-  in control logic. The survivors were two clock-gate enables stuck at 1, the
-  delay of the first frame toggle after a pixel reset, an inverted first stage
-  of the ``READ_ERROR`` clear synchronizer, a read port's record of its
-  previous activity, and a change in how credits are cleared, which alters
-  the grant order among equal ports without breaking round robin at a frame
-  start.
+* Changes that show at no pin. The survivors of the mutant check are listed
+  in section 6.1.
+
+6.1 Mutant Survivors
+--------------------
+
+With the runs above, the sign-off mutant check (default draw) catches 27 of 30
+mutants over all modules and 19 of 20 in control logic. The exact raster start
+of section 1.5 catches the mutant that starts the raster two cycles early
+after a pixel reset (number 9), and the first-round order of section 1.3
+catches the one that changes how the arbiter's credits are cleared by a core
+reset (number 13). The four survivors below change no behaviour that the
+specification defines at the ports. Run on the sign-off check's build with
+each of them selected, the ``murphi`` and ``reset_core`` runs print the same
+log, AR trace included (``+trace_axi``), as on the design.
+
+========  ==========================================  ===========================================
+Mutant    Change                                      Why no test at the ports sees it
+========  ==========================================  ===========================================
+16        First stage of the synchronizer that        The toggle arrives inverted but changes in
+          brings the ``READ_ERROR`` clear toggle      the same cycles. The core adopts the
+          into ``clk_core`` inverted                  synchronized level as its starting value
+                                                      out of reset (specification section 2.3)
+                                                      and acts only on a change, so every clear
+                                                      lands in the same cycle.
+18        Clock-gate enable of read port 5 stuck      The gate also opens in cycles where it
+          at 1                                        would be closed. Nothing in the
+                                                      specification depends on it, and no run
+                                                      shows a difference, so the cost is power.
+20        Term "active in the previous cycle" of      The inverted term opens the gate of port 1
+          the clock-gate enable of read port 1        while the port has been idle and drops it
+          inverted                                    for the cycle after the port goes inactive.
+                                                      The flush still reaches the port: main
+                                                      video switched off at a frame start with
+                                                      bursts in flight, and on again, gives
+                                                      exact frames (section 2.9).
+107       Frame-start term of the clock-gate enable   The gate of overlay 1 stays open. As for
+          of overlay 1 stuck at 1                     number 18, the cost is power.
+========  ==========================================  ===========================================

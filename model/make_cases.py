@@ -265,7 +265,9 @@ def border():
 @case
 def width_clamp():
     registers = {
-        **raster(272, 4),
+        # A back porch of 200 groups gives each line about 950 clk_core
+        # cycles, against the 640 that a 3,840-pixel source line takes
+        **raster(272, 4, h_back=200),
         **ctrl(main=True, pip=True),
         **main_video(0xFFF, 4, 0x1000, 0x1000, stride=10),
         **pip(0x7FF, 4, 0x1800, 0x1000, x=0, y=0, window_width=1088,

@@ -190,10 +190,14 @@ def test_register_defaults_and_fields():
         assert registers.read(address) == value, hex(address)
 
     registers.write(model.ADDRESS["OV0_WIN_X"], 101)
+    registers.write(model.ADDRESS["OV0_WIN_Y"], 101)
+    registers.write(model.ADDRESS["PIP_WIN_H"], 101)
     registers.write(model.ADDRESS["CTRL"], 0xFFFF)
     registers.write(model.ADDRESS["ID"], 0)
     registers.write(model.ADDRESS["MAIN_SRC_W"], 0xFFFF)
     assert registers.read(model.ADDRESS["OV0_WIN_X"]) == 100
+    assert registers.read(model.ADDRESS["OV0_WIN_Y"]) == 101
+    assert registers.read(model.ADDRESS["PIP_WIN_H"]) == 101
     assert registers.read(model.ADDRESS["CTRL"]) == 0x3F
     assert registers.read(model.ADDRESS["ID"]) == 0x4F56
     assert registers.read(model.ADDRESS["MAIN_SRC_W"]) == 0xFFE

@@ -62,6 +62,11 @@ module axi_memory (
   logic [66:0] ar_payload    = '0;
   longint      last_restart  = -1000;
 
+  // First request of each port after a core reset
+  bit          first_round      = 0;
+  int          first_round_last = -1;
+  bit          first_round_seen [PORTS];
+
   // Sets that fit the bursts of each port's frame so far, with the next
   // line and burst under each
   localparam int CANDIDATES = 4;
@@ -93,6 +98,9 @@ module axi_memory (
   always @(posedge rst_n) begin
     reset_low  = 0;
     reset_rise = cycle;
+    first_round      = 1;
+    first_round_last = -1;
+    foreach (first_round_seen[port]) first_round_seen[port] = 0;
   end
 
   // The design's own reset asserts two or three cycles after the pin falls
@@ -216,6 +224,45 @@ module axi_memory (
   endfunction
 
   // --------------------------------------------------------------------------
+  // Grant order after a core reset
+  // --------------------------------------------------------------------------
+
+  function automatic bit rates_equal(int setup);
+    registers_t registers;
+    int         rate;
+    registers = setup_registers[setup];
+    rate = -1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (!port_enabled(registers, port)) continue;
+      if (rate >= 0 && int'(registers[ADDR_QOS_RATE + port]) != rate) return 0;
+      rate = int'(registers[ADDR_QOS_RATE + port]);
+    end
+    return 1;
+  endfunction
+
+  // Credits restart at 0 and round robin as if port 5 had the last grant.
+  // With equal rates the first request of every port then comes in port
+  // order, before any port's second.
+  function automatic void check_first_round(int port);
+    bit equal;
+    if (!first_round) return;
+    if (first_round_seen[port]) begin
+      first_round = 0;
+      return;
+    end
+    equal = 1;
+    foreach (allowed_setups[index]) begin
+      if (!rates_equal(allowed_setups[index])) equal = 0;
+    end
+    if (equal && port < first_round_last) begin
+      fail($sformatf("ARID %0d after ARID %0d in the first round after a core reset, equal credits give port order (section 3.4)",
+                     port, first_round_last));
+    end
+    first_round_seen[port] = 1;
+    first_round_last       = port;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // AR channel
   // --------------------------------------------------------------------------
 
@@ -250,6 +297,7 @@ module axi_memory (
     if (trace) $display("AXI %0.3f ns: AR id %0d address %h qos %b", $realtime, port, araddr, arqos);
     check_sequence(port, araddr);
     check_urgency(port);
+    check_first_round(port);
     ar_log.push_back(port);
 
     wait_cycles = fabric_latency;

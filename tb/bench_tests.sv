@@ -443,6 +443,20 @@ package bench_tests_pkg;
       return add_setup(name, registers);
     endfunction
 
+    // Overlay 1 refills 255 times faster than overlay 0, the other ports earn
+    // nothing, and a cap of one burst empties a port's credit at each grant
+    static function automatic int credit_order_setup(string name);
+      registers_t registers;
+      int         rates [PORTS] = '{0, 0, 0, 0, 1, 255};
+      registers = setup_registers[traffic_setup({name, "_base"}, 5)];
+      for (int port = 0; port < PORTS; port++) begin
+        registers = apply_write(registers, ADDR_QOS_RATE + port, 16'(rates[port]));
+      end
+      registers = apply_write(registers, ADDR_QOS_CAP, 16'd16);
+      registers = apply_write(registers, ADDR_QOS_URGENT, 16'd0);
+      return add_setup(name, registers);
+    endfunction
+
     // The traffic set with some planes switched off
     static function automatic int planes_setup(string name, logic [3:0] planes);
       registers_t registers;
@@ -865,6 +879,14 @@ package bench_tests_pkg;
       expect_register(ADDR_OV1 + OV_WIN_X, 16'd100, "OV1_WIN_X written 101");
       write_register(ADDR_OV1 + OV_WIN_X, 16'd0);
 
+      // Window lines keep bit 0
+      write_register(ADDR_OV1 + OV_WIN_Y, 16'd101);
+      write_register(ADDR_PIP + PIP_WIN_H, 16'd101);
+      expect_register(ADDR_OV1 + OV_WIN_Y, 16'd101, "OV1_WIN_Y written 101");
+      expect_register(ADDR_PIP + PIP_WIN_H, 16'd101, "PIP_WIN_H written 101");
+      write_register(ADDR_OV1 + OV_WIN_Y, 16'd0);
+      write_register(ADDR_PIP + PIP_WIN_H, 16'd864);
+
       // Packets for other nodes and responses pass through unserved
       foreach (hops[index]) begin
         tag = queue_packet(header_word(1, hops[index], ADDR_BORDER_Y), 16'h03FF);
@@ -1185,6 +1207,7 @@ package bench_tests_pkg;
       int setup;
       int ranked [$];
       int ranked_port [2] = '{4, 1};
+      int credit_order;
       int log_start;
       int leading;
       int frames_seen;
@@ -1196,10 +1219,12 @@ package bench_tests_pkg;
       require_bin(BIN_SPEC_READ_ERROR_RRESP);
       require_bin(BIN_SPEC_READ_ERROR_RID);
       require_bin(BIN_SPEC_CREDIT_RANKING);
+      require_bin(BIN_SPEC_CREDIT_ORDER);
 
       setup  = traffic_setup("traffic", 0);
       ranked.push_back(ranked_setup("credit_port4", 4, 0));
       ranked.push_back(ranked_setup("credit_port1", 1, 127));
+      credit_order = credit_order_setup("credit_order");
       fabric_latency        = 16;
       fabric_latency_spread = 16;
       fabric_interleave      = INTERLEAVE_RANDOM;
@@ -1270,6 +1295,33 @@ package bench_tests_pkg;
       end
       hit(BIN_SPEC_CREDIT_RANKING);
 
+      // Credit against rate and round robin. Over a frame overlay 0 earns
+      // about 700, below the cap of 4096, and overlay 1 reaches the cap. At
+      // the frame start overlay 1 wins, drops to 0 and earns 255 a cycle, so
+      // overlay 0 must win next. Ranking by rate would grant overlay 1
+      // twice, and round robin after port 5 would grant port 0.
+      program_setup(credit_order);
+      commit_expect(credit_order, 0, "credit_order");
+      while (frame_setup != credit_order && failure_count == 0) @(frame_started);
+      frame = frame_number;
+
+      // The requests of a frame reach the pins after its first pixels
+      wait_core(100);
+      log_start = ar_log.size();
+      expect_frame(frame + 1, "credit_order");
+      expect_frame(frame + 2, "credit_order");
+      frames_seen = 0;
+      for (int entry = log_start; entry + 2 < ar_log.size(); entry++) begin
+        if (ar_log[entry] != -1) continue;
+        frames_seen++;
+        if (ar_log[entry + 1] != 5 || ar_log[entry + 2] != 4) begin
+          fail($sformatf("first requests of a frame from ARID %0d and %0d, credit gives 5 and then 4 (section 3.4)",
+                         ar_log[entry + 1], ar_log[entry + 2]));
+        end
+      end
+      if (frames_seen < 2) fail("fewer than two frame starts seen at the AR port");
+      hit(BIN_SPEC_CREDIT_ORDER);
+
       $display("INTERLEAVE RREADY low %0d cycles, %0d of them with RVALID high; at most %0d bursts outstanding",
                fabric_rready_low, fabric_rready_stalls, fabric_max_outstanding);
     endtask
@@ -1294,6 +1346,7 @@ package bench_tests_pkg;
       require_bin(BIN_MODEL_SKID_FULL);
       require_bin(BIN_MODEL_FLUSH_WITH_BEATS_STORED);
       require_bin(BIN_SPEC_PLANES_SWITCHED);
+      require_bin(BIN_SPEC_PLANE_OFF_IN_FLIGHT);
 
       // The moved set reads other addresses, so a beat of an abandoned frame
       // shows as wrong data in the next one.
@@ -1398,6 +1451,28 @@ package bench_tests_pkg;
         expect_frame(frame + 1, setup_name[plane_sets[index]]);
       end
       hit(BIN_SPEC_PLANES_SWITCHED);
+
+      // Main video switched off at a frame start that finds its bursts in
+      // flight, and on again at the next. Ports 0 and 1 flush while inactive.
+      program_setup(plane_sets[0]);
+      @(frame_started);
+      strict = 0;
+      fabric_latency        = frame_cycles - 60;
+      fabric_latency_spread = 80;
+      @(frame_started);
+      commit_expect(plane_sets[0], 0, "main video off with bursts in flight");
+      wait_until(internal_frame_time(next_frame_time()));
+      if (fabric_outstanding[0] + fabric_outstanding[1] > 0) hit(BIN_SPEC_PLANE_OFF_IN_FLIGHT);
+      while (frame_setup != plane_sets[0] && failure_count == 0) @(frame_started);
+      fabric_latency        = 12;
+      fabric_latency_spread = 0;
+      program_setup(plane_sets[4]);
+      commit_expect(plane_sets[4], 0, "main video on again");
+      while (frame_setup != plane_sets[4] && failure_count == 0) @(frame_started);
+      strict = 1;
+      frame = frame_number;
+      expect_frame(frame, "main video on after a flush while off");
+      expect_frame(frame + 1, "main video on after a flush while off");
 
       expect_status(3'b000, 3'b010, "restart");
       $display("RESTART RREADY low %0d cycles, %0d with RVALID high", fabric_rready_low, fabric_rready_stalls);
@@ -1857,7 +1932,7 @@ package bench_tests_pkg;
         "underflow":      test_underflow();
         "axi_interleave": test_interleave();
         "murphi":         test_restart();
-        "windows":        test_cases("windows,alpha_low,alpha_high,border");
+        "windows":        test_cases("windows,alpha_low,alpha_high,border,width_clamp");
         "scaling":        test_cases({"zoom_edges_0400,zoom_edges_0555,zoom_edges_0800,zoom_edges_0fff,",
                                       "zoom_edges_1000,zoom_edges_over,pip_steps_down,pip_steps_over,",
                                       "pip_steps_mixed,clamp"});

@@ -24,6 +24,10 @@ module pixel_monitor (
 
   import bench_pkg::*;
 
+  // The pin rises between two edges, so e0 is the next edge. The outputs
+  // show h = 0, v = 0 from e0 + 10 and are sampled here one edge later.
+  localparam int START_LATENCY = 12;
+
   // --------------------------------------------------------------------------
   // Raster state
   // --------------------------------------------------------------------------
@@ -39,6 +43,9 @@ module pixel_monitor (
   bit       reset_low    = 1;
   longint   reset_fall   = 0;
   longint   reset_rise   = -1000;
+  realtime  rise_time    = -1;
+  realtime  edge_time    = -1;
+  bit       rise_on_edge = 0;
 
   initial begin
     group_valid = 1'b0;
@@ -57,9 +64,11 @@ module pixel_monitor (
 
   // The first frame start after a pixel reset loads the set committed now
   always @(posedge rst_n) begin
-    reset_low  = 0;
-    reset_rise = cycle;
-    lock_setup = committed_setup;
+    reset_low    = 0;
+    reset_rise   = cycle;
+    lock_setup   = committed_setup;
+    rise_time    = $realtime;
+    rise_on_edge = $realtime == edge_time;
   end
 
   // --------------------------------------------------------------------------
@@ -106,6 +115,14 @@ module pixel_monitor (
 
   function automatic string raster_text(logic [2:0] outputs);
     return $sformatf("DE %0b HS %0b VS %0b", outputs[2], outputs[1], outputs[0]);
+  endfunction
+
+  // A rise on a clock edge may or may not be sampled by that edge
+  function automatic void check_start();
+    if (lock_latency == START_LATENCY) return;
+    if (rise_on_edge && lock_latency >= START_LATENCY - 1 && lock_latency <= START_LATENCY + 1) return;
+    fail($sformatf("raster start sampled %0d clk_pix edges after rst_pix_n rose, section 2.4 gives %0d",
+                   lock_latency, START_LATENCY));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -177,6 +194,8 @@ module pixel_monitor (
     logic [79:0] picture_other;
 
     cycle++;
+    edge_time = $realtime;
+    if ($realtime == rise_time) rise_on_edge = 1;
     -> pix_edge;
     group_valid <= 1'b0;
     observed = {pix_de, pix_hs, pix_vs};
@@ -192,6 +211,7 @@ module pixel_monitor (
       if (observed !== 3'b000) begin
         first_output = first_nonzero_output(lock_setup);
         lock_latency = int'(cycle - reset_rise) - first_output;
+        check_start();
         registers    = setup_registers[lock_setup];
         locked         = 1;
         fresh_lock     = 1;
