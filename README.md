@@ -15,34 +15,42 @@ chains.
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names the run that made it; run records are in `runs/`.
+The figures come from commit 58c1ae4 and its parent commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells at `LANES` = 4 (planned 85,000) | 2 to 4 lanes, nearest 85,000 | 93,239 | `runs/place_floorplan.rst` (trial netlist) |
-| Throughput, pixels per core cycle | at least 0.95 x `LANES` = 3.8 | 4.00 | bench `+test=workload` |
-| Placed clk_core WNS at SS | no worse than -43 ps | -19.0 ps | `runs/place_timing.rst` |
-| Outline aspect | at most 1.25 | 1.248 (core) | `runs/place_floorplan.rst` |
-| Utilization at the trial netlist | 62% | 62.0% | `runs/place_floorplan.rst` |
-| clk_core insertion delay | at most 380 ps | not routed yet | |
+| Cells, `LANES` chosen by count | nearest 85,000 within 2 to 4 lanes | 85,352 at `LANES` = 3 | `runs/synth_lanes.rst` |
+| Throughput, pixels per core cycle | 0.95 x `LANES` = 2.85 (locked limit 3.8, pending) | 3.00 | bench `+test=workload` |
+| Placed clk_core WNS at SS | no worse than -43 ps | -1.6 ps | `runs/place_timing.rst` section 3 |
+| Outline aspect | at most 1.25 | 1.249 (core 279.666 x 223.83 um) | `runs/place_floorplan.rst` |
+| Utilization at the trial netlist | 62% | 61.8% | `runs/place_floorplan.rst` |
+| clk_core insertion delay at SS | at most 380 ps | 356.4 ps (trial tree) | `runs/place_cts_trial.rst` |
+| East-most line buffer offset at SS | -60 ps reachable | -90.5 ps (trial tree) | `runs/place_cts_trial.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make signoff-function` |
+| Coverage of lines and branches | 90% | passes | sign-off coverage check |
+| Gate-level simulation, synthesized and placed netlists | every run passes | 24 of 24 | sign-off gatesim check |
 | Skew outside the schedule | at most 60 ps | not routed yet | |
 | Schedule offsets | within 15 ps, none beyond 120 ps | not routed yet | |
 | Hold buffers | under 7% of cell area | not routed yet | |
-| SLVT cells | at most 35% | not routed yet | |
+| SLVT cells | at most 35% | 0% at synthesis | `runs/synth_lanes.rst` |
 | Static IR drop | at most 2.5% per rail | not run | |
 | Sign-off in both modes at both corners | SIGNOFF PASS | not run | |
 
-The block is not signed off. What is closed and what is open is listed in
-the section below.
+The block is not signed off. What is closed and what is open is listed
+below.
 
 ## Status
 
 Closed: the specification, the read path models, the reference model, the
-RTL of every unit, the self-checking testbench (twelve runs, all passing in
-the simulator), the constraints for both modes, synthesis, the floorplan,
-scan insertion and placement of the trial netlist.
+RTL of every unit, the self-checking testbench (twelve runs, all passing, with
+the function checks of the sign-off command), the constraints for both modes,
+synthesis, the floorplan, scan insertion and placement of the trial netlist,
+and early sign-off of the placed design.
 
 Open: clock trees with the skew schedule, routing, the GDS and the first
-whole sign-off run.
+whole sign-off run. The locked throughput limit of 3.8 assumes four lanes,
+while the sizing rule chose three; it stands in `signoff/pending` with the
+measured figure.
 
 ## Layout of the repository
 
