@@ -61,3 +61,72 @@ load_ff = 5.0
 [[fault]]
 patch = "tests/faults/lane_stall.patch"
 fails = "bench"
+
+# The AR fields that AXI4 lets the block hold constant
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "every burst is 16 beats of 32 bytes, INCR, normal non-cacheable bufferable, unprivileged non-secure data"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pix_n", "rst_ring_n"]
+to = ["u_core_reset.stage1", "u_pix_reset.stage1", "u_ring_reset.stage1"]
+modes = ["func"]
+reason = "each reset pin enters the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_pix_reset.stage2", "u_ring_reset.stage2"]
+reason = "a domain's synchronized reset reaches the other domains as a level through two flops, so that each receiver knows its sender is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pixel_fifo.write_gray", "u_pixel_fifo.read_gray"]
+reason = "Gray-coded pixel FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timing_generator.frame_toggle"]
+to = ["u_frame_control.u_frame_toggle_sync.stage1"]
+reason = "frame start toggle into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_generation", "u_timing_generator.loaded_generation"]
+reason = "commit generation to clk_pix and loaded generation back to clk_ring, as levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timing_generator.underflow_status", "u_frame_control.read_error_status", "u_ring_node.underflow_clear", "u_ring_node.read_error_clear"]
+reason = "sticky status levels to clk_ring and their clear toggles back to the source domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_frame_control.counters_toggle"]
+reason = "toggle that says the performance counters of the last frame are stable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pixel_fifo.entries"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.committed"]
+reason = "committed set, held unchanged while the commit is pending and loaded at a frame start that follows the synchronized commit generation"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_timing_generator.pixel_shadow", "u_timing_generator.frame_toggle"]
+to = ["u_frame_control.core_shadow", "u_frame_control.entry_parity"]
+reason = "pixel shadow and frame parity, stable for the whole frame and loaded after the synchronized frame toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_frame_control.pixel_count", "u_frame_control.cycle_count", "u_frame_control.frame_count"]
+reason = "counter words, held for a frame and copied after the synchronized counters toggle"
