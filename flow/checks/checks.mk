@@ -150,3 +150,32 @@ checks-selftest:
 	  $(call expect_failure,xcheck_rtl,xcheck-rtl XCHECK_DIR=$(SELFTEST_DIR)/xcheck \
 	    XCHECK_RTL_FILES="$(patsubst rtl/reset_sync.sv,$(SELFTEST_UNIT),$(RTL_FILES))") || failed=1; \
 	  exit $$failed
+
+# ------------------------------------------------------------------------------
+# Routed layout gate for CI
+# ------------------------------------------------------------------------------
+
+CHECK_REPORTS ?= build/flow/reports/asap7/orizaba_vmf/base
+
+.PHONY: route-gate route-gate-selftest
+
+# Legal macros, connected supplies, no unrouted net, no router violation and
+# no negative slack that signoff/pending does not list
+route-gate:
+	$(call run_check,route_gate,route_gate.tcl,)
+	python3 flow/checks/route_gate.py --drc $(CHECK_REPORTS)/5_route_drc.rpt \
+	  --timing $(CHECK_REPORTS)/6_timing.rpt --pending $(CHECK_PENDING)
+
+# Each half of the gate must fail on its bad input
+route-gate-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	python3 $(CHECK_CASES)/bad_layout.py $(SELFTEST_DEF)
+	@if $(MAKE) -f $(CHECK_MAKEFILE) --no-print-directory route-gate CHECK_DEF=$(SELFTEST_DEF) \
+	    CHECK_DIR=$(SELFTEST_DIR)/route_gate CHECK_REPORTS=$(CHECK_CASES)/route > $(SELFTEST_DIR)/route_gate.log 2>&1; then \
+	  echo "route-gate-selftest: the gate passed a bad layout"; exit 1; fi
+	@grep -q '^FAIL' $(SELFTEST_DIR)/route_gate.log || { echo "route-gate-selftest: no FAIL line"; exit 1; }
+	@if python3 flow/checks/route_gate.py --drc $(CHECK_CASES)/route/drc.rpt --timing $(CHECK_CASES)/route/timing.rpt \
+	    --pending /dev/null > $(SELFTEST_DIR)/route_gate_reports.log 2>&1; then \
+	  echo "route-gate-selftest: the gate passed a bad report"; exit 1; fi
+	@grep -c '^FAIL' $(SELFTEST_DIR)/route_gate_reports.log | grep -qx 2 || { echo "route-gate-selftest: expected two FAIL lines"; exit 1; }
+	@echo "route-gate-selftest: the bad layout and the bad reports fail as expected"
