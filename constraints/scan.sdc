@@ -19,7 +19,7 @@ if {[info exists ::env(SCAN_CHAIN_DOMAINS)]} {
 # ------------------------------------------------------------------------------
 
 # One tester source drives all three clock ports, so the scan clocks are timed
-# together and no exception separates them.
+# together. Only hold between them is left out, at the end of this file.
 create_clock -name scan_clk_core -period 10000.0 [get_ports clk_core]
 create_clock -name scan_clk_pix  -period 10000.0 [get_ports clk_pix]
 create_clock -name scan_clk_ring -period 10000.0 [get_ports clk_ring]
@@ -116,4 +116,20 @@ foreach domain $chain_domains {
     set_output_delay {*}$arrival -max $tester_budget [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$arrival -min 0.0            [get_ports "scan_out\[$chain\]"]
     incr chain
+}
+
+# ------------------------------------------------------------------------------
+# Paths between scan clocks
+# ------------------------------------------------------------------------------
+
+# In shift every flop loads SI and each chain stays within one clock's
+# registers, so a path from one scan clock to another is a functional crossing
+# that shift never captures. Each keeps its 10 ns setup check as a bound.
+foreach launch {scan_clk_core scan_clk_pix scan_clk_ring} {
+    foreach capture {scan_clk_core scan_clk_pix scan_clk_ring} {
+        if {$launch ne $capture} {
+            # Crossing into a D pin that shift does not select
+            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
 }

@@ -87,3 +87,6 @@ export SKIP_REPORT_METRICS     = 1
 export MIN_ROUTING_LAYER       = M2
 export MIN_CLK_ROUTING_LAYER   = M4
 export MAX_ROUTING_LAYER       = M7
+
+# Clock tree, routing and final stages, keyed apart from the floorplan
+include $(FLOW_SCRIPTS)/backend.mk

@@ -1,0 +1,10 @@
+# ==============================================================================
+# final_setup.tcl
+# Supply layer resistance ahead of the final report
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report stops on the supply straps there. The values are the
+# extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
