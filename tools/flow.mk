@@ -9,7 +9,11 @@ FLOW_WORK     ?= build/flow
 FLOW_THREADS  ?= 8
 FLOW_NETLIST  ?= build/synth/orizaba_vmf.v
 FLOW_SDC      ?= constraints/func.sdc
+FLOW_SCAN_SDC ?= constraints/scan.sdc
 FLOW_CONFIG   := flow/config.mk
+
+# Estimates from the extraction rules, from the clock tree on
+FLOW_ESTIMATES := tools/layer_parasitics.tcl
 
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/orizaba_vmf/base
 FLOW_KEYS     := $(FLOW_WORK)/keys
@@ -38,6 +42,12 @@ PLACE_INPUTS     := $(FLOW_KEYS)/floorplan flow/scan_stitch.tcl flow/scan_enable
     flow/write_def.tcl $(sort $(wildcard rtl/*.sv))
 REPORT_INPUTS    := $(FLOW_KEYS)/place flow/place_report.tcl
 CTS_TRIAL_INPUTS := $(FLOW_KEYS)/place flow/cts_trial.tcl
+CTS_INPUTS       := $(FLOW_KEYS)/place flow/backend.mk $(FLOW_ESTIMATES) flow/skew_schedule.tcl flow/clock_arrival.tcl \
+    flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_schedule.tcl flow/cts_repair.tcl flow/cts_scan_hold.tcl \
+    $(FLOW_SCAN_SDC)
+ROUTE_INPUTS     := $(FLOW_KEYS)/cts flow/global_route_setup.tcl
+FINAL_INPUTS     := $(FLOW_KEYS)/route flow/final_setup.tcl flow/final_timing.tcl
+GDS_INPUTS       := $(FLOW_KEYS)/final
 
 define stage_key
 	@mkdir -p $(FLOW_KEYS)
@@ -61,6 +71,18 @@ $(FLOW_KEYS)/place_report: flow-keys-always $(FLOW_KEYS)/place
 
 $(FLOW_KEYS)/cts_trial: flow-keys-always $(FLOW_KEYS)/place
 	$(call stage_key,$(CTS_TRIAL_INPUTS))
+
+$(FLOW_KEYS)/cts: flow-keys-always $(FLOW_KEYS)/place
+	$(call stage_key,$(CTS_INPUTS))
+
+$(FLOW_KEYS)/route: flow-keys-always $(FLOW_KEYS)/cts
+	$(call stage_key,$(ROUTE_INPUTS))
+
+$(FLOW_KEYS)/final: flow-keys-always $(FLOW_KEYS)/route
+	$(call stage_key,$(FINAL_INPUTS))
+
+$(FLOW_KEYS)/gds: flow-keys-always $(FLOW_KEYS)/final
+	$(call stage_key,$(GDS_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Floorplan, placement and clock-tree trial
@@ -115,6 +137,54 @@ placed_picture: $(FLOW_WORK)/place.done
 	DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(FLOW_WORK))/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_GUI) -exit -no_init -gui flow/placed_picture.tcl
 	convert $(FLOW_WORK)/placed_full.png -resize 800x -colors 64 runs/placed.png
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing, final report and GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: cts route final gds routed_picture
+
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/orizaba_vmf/base
+
+cts: $(FLOW_WORK)/cts.done
+route: $(FLOW_WORK)/route.done
+final: $(FLOW_WORK)/final.done
+gds: $(FLOW_WORK)/gds.done
+
+# The constraints are read again once the tree stands, under a name that the
+# stock flow does not clear. Hold in scan shift is repaired in a session of
+# its own, which keeps the stage's functional constraints.
+$(FLOW_WORK)/cts.done: $(FLOW_KEYS)/cts $(FLOW_WORK)/place.done
+	$(ORFS_MAKE) LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES)) FUNC_SDC_FILE=$(abspath $(FLOW_SDC)) do-cts
+	SCAN_SDC_FILE=$(abspath $(FLOW_SCAN_SDC)) $(ORFS_MAKE) LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES)) \
+	  run RUN_SCRIPT=$(abspath flow/cts_scan_hold.tcl) \
+	  > $(FLOW_WORK)/cts_scan_hold.log 2>&1 || { tail -n 20 $(FLOW_WORK)/cts_scan_hold.log; exit 1; }
+	@grep "^worst slack" $(FLOW_WORK)/cts_scan_hold.log
+	@cat $(FLOW_REPORTS)/4_skew_schedule.rpt
+	touch $@
+
+# The router writes no congestion list when nothing is congested.
+$(FLOW_WORK)/route.done: $(FLOW_KEYS)/route $(FLOW_WORK)/cts.done
+	$(ORFS_MAKE) LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES)) do-route
+	@overflow=$$(cat $(FLOW_REPORTS)/congestion_post_recover_power.rpt 2>/dev/null | grep -c '^violation type' || true); \
+	  violations=$$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt || true); \
+	  echo "route: $$overflow gcell edges over capacity after global routing, $$violations router violations"
+	touch $@
+
+$(FLOW_WORK)/final.done: $(FLOW_KEYS)/final $(FLOW_WORK)/route.done
+	$(ORFS_MAKE) LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES)) do-finish
+	@test -s $(FLOW_REPORTS)/6_timing.rpt || { echo "final: no timing report"; exit 1; }
+	@head -7 $(FLOW_REPORTS)/6_timing.rpt
+	touch $@
+
+$(FLOW_WORK)/gds.done: $(FLOW_KEYS)/gds $(FLOW_WORK)/final.done
+	$(ORFS_MAKE) do-gds
+	touch $@
+
+routed_picture: $(FLOW_WORK)/final.done
+	DEF=$(abspath $(FLOW_RESULTS))/6_final.def IMAGE=$(abspath $(FLOW_WORK))/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_GUI) -exit -no_init -gui flow/routed_picture.tcl
+	convert $(FLOW_WORK)/routed_full.png -resize 800x -colors 64 runs/routed.png
 
 # ------------------------------------------------------------------------------
 # Floorplan check
