@@ -175,6 +175,47 @@ equiv: $(SYNTH_NETLIST)
 	  tail -n 2 summary.txt; exit $$status
 
 # ------------------------------------------------------------------------------
+# Equivalence, routed netlist against RTL
+# ------------------------------------------------------------------------------
+
+# The routed netlist has the scan chains, so scan_en is held at 0 and the scan
+# outputs are taken off the reference and off a copy of the netlist.
+FINAL_NETLIST   ?= build/flow/results/asap7/orizaba_vmf/base/6_final.v
+EQUIV_FINAL_DIR  = $(realpath build)/equiv_final
+EQUIV_FINAL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,$(ASAP7_GROUPS),\
+                     $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(SYNTH_MACRO_LIBS)
+
+.PHONY: equiv-final
+
+equiv-final:
+	@test -f $(FINAL_NETLIST) || { echo "equiv-final: $(FINAL_NETLIST) is missing"; exit 1; }
+	@rm -rf build/equiv_final; mkdir -p build/equiv_final/reference build/equiv_final/netlist
+	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_out $(addprefix -I ,$(RTL_INCLUDE_DIRS)) \
+	  $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) \
+	  --findings $(EQUIV_FINAL_DIR)/reference/findings.txt -o $(EQUIV_FINAL_DIR)/reference/$(TOP).v $(RTL_FILES) \
+	  > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_FINAL_DIR)/reference.log; exit 1; }
+	python3 tools/equiv_final.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/netlist/$(TOP).v
+	{ echo "input_paths:"; \
+	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_FINAL_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_pix, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR); status=0; $(EQCHECK) --config job.yaml > summary.txt 2>&1 || status=$$?; \
+	  tail -n 2 summary.txt; exit $$status
+
+# ------------------------------------------------------------------------------
 # Early sign-off on a placed layout
 # ------------------------------------------------------------------------------
 
