@@ -9,13 +9,13 @@ clock. Configuration arrives over a 16-bit register ring at 200 MHz. The
 block is one flat level, `orizaba_vmf`, with 18 SRAM macros and sixteen scan
 chains.
 
-![Placed trial netlist](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
 figures. Each figure names the run that made it; run records are in `runs/`.
-The figures come from commit 58c1ae4 and its parent commits.
+The figures come from commit 115e863 and the commits before it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,17 +24,18 @@ The figures come from commit 58c1ae4 and its parent commits.
 | Placed clk_core WNS at SS | no worse than -43 ps | -1.6 ps | `runs/place_timing.rst` section 3 |
 | Outline aspect | at most 1.25 | 1.249 (core 279.666 x 223.83 um) | `runs/place_floorplan.rst` |
 | Utilization at the trial netlist | 62% | 61.8% | `runs/place_floorplan.rst` |
-| clk_core insertion delay at SS | at most 380 ps | 356.4 ps (trial tree) | `runs/place_cts_trial.rst` |
-| East-most line buffer offset at SS | -60 ps reachable | -90.5 ps (trial tree) | `runs/place_cts_trial.rst` |
+| Routed setup slack, func SS | at least 0 | +13.0 ps | `runs/signoff_routed.rst` |
+| Routed hold slack, func FF | at least 0 | +4.8 ps | `runs/signoff_routed.rst` |
+| clk_core insertion delay, SS / FF | at most 380 ps | 346.8 / 210.4 ps | `runs/cts_schedule.rst` |
+| Skew outside the schedule, SS | at most 60 ps | 22.7 ps | `runs/cts_schedule.rst` |
+| Line-buffer offset, SS / FF | -60 / -36 ps within 15 ps | -58.4 / -33.7 ps | `runs/cts_schedule.rst` |
+| Burst-buffer offset, SS / FF | -60 / -47 ps within 15 ps | -58.0 / -46.0 ps | `runs/cts_schedule.rst` |
+| Hold buffers | under 7% of cell area | 2.13% | `runs/signoff_routed.rst` |
+| SLVT cells | at most 35% | 0% | `runs/signoff_routed.rst` |
+| Router violations | 0 | 0 in sign-off's check | `runs/signoff_routed.rst` |
+| Static IR drop | at most 2.5% per rail | 3.54% VDD, 3.44% VSS (open) | `runs/signoff_routed.rst` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make signoff-function` |
-| Coverage of lines and branches | 90% | passes | sign-off coverage check |
-| Gate-level simulation, synthesized and placed netlists | every run passes | 24 of 24 | sign-off gatesim check |
-| Skew outside the schedule | at most 60 ps | not routed yet | |
-| Schedule offsets | within 15 ps, none beyond 120 ps | not routed yet | |
-| Hold buffers | under 7% of cell area | not routed yet | |
-| SLVT cells | at most 35% | 0% at synthesis | `runs/synth_lanes.rst` |
-| Static IR drop | at most 2.5% per rail | not run | |
-| Sign-off in both modes at both corners | SIGNOFF PASS | not run | |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | 27 checks pass; IR drop and record fail, throughput goal open | `runs/signoff_routed.rst` |
 
 The block is not signed off. What is closed and what is open is listed
 below.
@@ -44,13 +45,17 @@ below.
 Closed: the specification, the read path models, the reference model, the
 RTL of every unit, the self-checking testbench (twelve runs, all passing, with
 the function checks of the sign-off command), the constraints for both modes,
-synthesis, the floorplan, scan insertion and placement of the trial netlist,
-and early sign-off of the placed design.
+synthesis, the floorplan, scan insertion, placement, the clock trees with the
+skew schedule, routing and the GDS. Sign-off passes in both modes at both
+corners for setup, hold, clocks, crossings, gate-level simulation,
+equivalence, DRC and LVS.
 
-Open: clock trees with the skew schedule, routing, the GDS and the first
-whole sign-off run. The locked throughput limit of 3.8 assumes four lanes,
-while the sizing rule chose three; it stands in `signoff/pending` with the
-measured figure.
+Open, each listed in `signoff/pending`: static IR drop at the south-east
+line buffers, the sign-off record, and the locked throughput limit of 3.8,
+which assumes four lanes while the sizing rule chose three. Not yet done:
+the scan shift simulation of the final netlist, equivalence of the routed
+netlist in CI (its first run was undecided), the flow through detailed
+routing in CI, and RTL freeze.
 
 ## Layout of the repository
 
