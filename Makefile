@@ -45,6 +45,7 @@ include tools/flow.mk
 include model/murphi/model.mk
 include flow/checks/checks.mk
 include tools/xcheck.mk
+include flow/checks/scan.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
