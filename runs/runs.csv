@@ -6,3 +6,4 @@ synth_lanes4_slvt,2026-12-25,a1afb22,synthesis,4,90837,39090.4,-151.3,-36707,,,,
 place_trial_lanes4,2026-12-25,a1afb22,placement,4,93239,13722,-19.0,-49.3,,154,,"uncommitted-RTL trial at four lanes, ideal clocks, global route estimate"
 synth_lanes3_final,2026-12-25,f2055e5,synthesis,3,85352,38107.2,-232.4,,,,,"counter change included, ideal clocks, LVT RVT"
 place_lanes3,2026-12-25,f2055e5,placement,3,85352,12491,-1.6,-2.0,,177,,"three-lane trial netlist in the resized outline, ideal clocks, early sign-off passes"
+signoff_routed,2026-12-25,115e863,sign-off,3,85334,14890,13.0,0.0,4.8,3,0,"routed and signed off in both modes at both corners; setup at func SS, hold at func FF; IR drop 3.54% open; 13 router spacing markers at back-to-back macros outside sign-off's routing check"
