@@ -66,28 +66,32 @@ between the obstructions of macros that stand back to back, which the router
 cannot mend. The line-buffer pairs stand 0.020 um apart and the burst-buffer
 pairs 0.014 um, where the M4 rule for wide metal asks for 0.072 um.
 
-4. Floorplan Trial
-==================
+4. Floorplan Trials
+===================
 
-Two changes to the macro placement were tried in a copy of the floorplan
-script, on the same netlist, and are left to the floorplan. Back-to-back
-macros stand at least 0.072 um apart. The line buffers are also flipped in y
-(R180 and MX, 0.024 um up so that the pins stay on M4 tracks), which brings
-rd_out to the top of each macro, next to the compositor band, and moves the
-bank mux north of the macros. The outcome is given below.
+Two changes to the macro placement were tried in copies of the floorplan
+script, on the same netlist, and are left to the floorplan. In the first,
+back-to-back macros stand at least 0.072 um apart. In the second, the line
+buffers are also flipped in y (R180 and MX, 0.024 um up so that the pins stay
+on M4 tracks), which brings rd_out to the top of each macro, next to the
+compositor band, and moves the bank mux north of the macros. Both ran with
+the back-end scripts of the final run but without the scan hold session, and
+the second estimated wires from the platform's values rather than the
+extraction rules. The outcome is given below.
 
-================================  ===========  =======
-Figure                            As placed    Trial
-================================  ===========  =======
-Edges over capacity               3            1
-Router violations                 13           0
-Setup WNS at SS, flow (ps)        1.9          3.0
-Hold WNS at FF, flow (ps)         4.5          6.4
-Line-buffer offset at SS (ps)     -58.3        -32.3
-================================  ===========  =======
+================================  =========  ============  ==============
+Figure                            As placed  Spacing only  Spacing, flip
+================================  =========  ============  ==============
+Edges over capacity               3          1             1
+Router violations                 13         0             0
+Setup WNS at SS, flow (ps)        1.9        3.3           3.0
+Hold WNS at FF, flow (ps)         4.5        7.4           6.4
+Line-buffer offset at SS (ps)     -58.3      -61.3         -32.3
+Burst-buffer offset at SS (ps)    -57.5      -66.4         -59.1
+================================  =========  ============  ==============
 
-Flipped, the line buffers' clock pins lie 84 um further from the clk_core pin,
-and the branch that the tree builder makes to them reaches the macros only
-32 ps before the register mean instead of 60, which fails the schedule. The
-flip therefore needs a trunk of placed buffers for that branch, which was not
-built. The spacing alone can be taken now.
+The spacing alone clears the router's markers. Flipped, the line buffers'
+clock pins lie 84 um further from the clk_core pin, and the branch that the
+tree builder makes to them reaches the macros only 32 ps before the register
+mean instead of 60, which fails the schedule. The flip therefore needs a
+trunk of placed buffers for that branch, which was not built.

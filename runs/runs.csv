@@ -7,3 +7,8 @@ place_trial_lanes4,2026-12-25,a1afb22,placement,4,93239,13722,-19.0,-49.3,,154,,
 synth_lanes3_final,2026-12-25,f2055e5,synthesis,3,85352,38107.2,-232.4,,,,,"counter change included, ideal clocks, LVT RVT"
 place_lanes3,2026-12-25,f2055e5,placement,3,85352,12491,-1.6,-2.0,,177,,"three-lane trial netlist in the resized outline, ideal clocks, early sign-off passes"
 signoff_routed,2026-12-25,115e863,sign-off,3,85334,14890,13.0,0.0,4.8,3,0,"routed and signed off in both modes at both corners; setup at func SS, hold at func FF; IR drop 3.54% open; 13 router spacing markers at back-to-back macros outside sign-off's routing check"
+grt_platform_reserve_lanes3,2026-12-25,a9a3dc4,global route,3,,,,,,208,,"platform reserve 0.25 on M2-M7 on the final clock-tree database; 238 over on M6"
+route_lanes3,2026-12-25,a9a3dc4,route,3,95422,14890.2,1.9,0.0,4.5,3,13,"flow figures on extracted parasitics; M6 without reserve; schedule met within 2.5 ps; the 13 markers are back-to-back macro obstructions"
+route_spacing_trial_lanes3,2026-12-25,a9a3dc4,route,3,,,3.3,0.0,7.4,1,0,"back-to-back macros 0.072 um apart in a copy of the floorplan script"
+route_flip_trial_lanes3,2026-12-25,a9a3dc4,route,3,,,3.0,0.0,6.4,1,0,"line buffers also flipped in y; line-buffer offset -32.3 ps misses the schedule"
+signoff_first_lanes3,2026-12-25,a9a3dc4,sign-off,3,95462,14894.0,12.3,,-107.9,3,0,"scan hold between scan clocks and scan_en slew failed; ir 3.54%; structure, crossings, record"

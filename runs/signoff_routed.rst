@@ -13,11 +13,11 @@ Sign-off of the Routed Layout
 ``make gds`` took the three-lane netlist from the placed database through the
 clock trees, routing, fill cells, the final report and the GDS merge in about
 2.5 minutes on 8 threads, with a peak of 2.3 GB. The whole sign-off then ran
-on the final DEF and GDS in 27 minutes. The first run failed six checks. Two
-came from the back end (slack and electrical) and are mended below. Static IR
-drop comes from the power grid, and structure, crossings and record from the
-sign-off configuration, of which the first two were settled before the final
-run.
+on the final DEF and GDS in 27 minutes (47 on a loaded machine), with a peak
+of 12.8 GB in one process. The first run failed six checks. Two came from the
+back end (slack and electrical) and are mended below. Static IR drop comes
+from the power grid, and structure, crossings and record from the sign-off
+configuration, of which the first two were settled before the final run.
 
 2. First Run
 ============
