@@ -22,7 +22,7 @@ MACRO_COUNTS = {LINE_BUFFER: 12, BURST_BUFFER: 6}
 SITE_WIDTH_UM = 0.054
 MACRO_Y_GRID_UM = 2.16
 DOMAIN_CLOCKS = {"core": "clk_core", "pix": "clk_pix", "ring": "clk_ring"}
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 # DEF orientation: (mirrored in x, turned by 90 degrees)
 FLIPS_X = {"N": False, "FN": True, "S": True, "FS": False}

@@ -48,7 +48,9 @@ proc place_pairs {macros x_start y channel} {
         place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY
         set x [snap_up [expr {$x + $width + $channel}] $::site_width]
         place_macro -macro_name [$right getName] -location [list $x $y] -orientation R0
-        set x [snap_up [expr {$x + $width}] $::site_width]
+        # Back to back, the obstructions are wide metal, which asks 0.072 um
+        # of M4 spacing.
+        set x [snap_up [expr {$x + $width + 0.072}] $::site_width]
     }
     return $x
 }
