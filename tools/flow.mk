@@ -187,6 +187,28 @@ routed_picture: $(FLOW_WORK)/final.done
 	convert $(FLOW_WORK)/routed_full.png -resize 800x -colors 64 runs/routed.png
 
 # ------------------------------------------------------------------------------
+# Static drop estimate
+# ------------------------------------------------------------------------------
+
+# Judges a grid in seconds on the routed database, with the cell power of a
+# sign-off run. PDN_VARIANT builds another grid script in place of the flow's.
+.PHONY: ir_estimate
+
+IR_POWER_TABLE ?= build/signoff_full/power/instances.tsv
+IR_REPORT      ?= $(FLOW_WORK)/ir_estimate.rpt
+PDN_VARIANT    ?=
+
+ir_estimate: $(FLOW_WORK)/final.done
+	@test -s $(IR_POWER_TABLE) || { echo "ir_estimate: $(IR_POWER_TABLE) is missing"; exit 1; }
+	rm -f $(IR_REPORT)
+	ESTIMATE_DB=$(abspath $(FLOW_RESULTS))/6_final.odb POWER_TABLE=$(abspath $(IR_POWER_TABLE)) \
+	  LIMITS_FILE=$(abspath signoff/orizaba_vmf.limits.toml) ESTIMATE_REPORT=$(abspath $(IR_REPORT)) \
+	  PDN_VARIANT=$(if $(PDN_VARIANT),$(abspath $(PDN_VARIANT))) \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ir_estimate.tcl) > $(FLOW_WORK)/ir_estimate.log 2>&1 \
+	  || { tail -n 5 $(FLOW_WORK)/ir_estimate.log; exit 1; }
+	@cat $(IR_REPORT)
+
+# ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 
