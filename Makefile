@@ -45,6 +45,7 @@ include tools/flow.mk
 include model/murphi/model.mk
 include flow/checks/checks.mk
 include tools/xcheck.mk
+include tools/scan_sim.mk
 include flow/checks/scan.mk
 
 # ----------------------------------------------------------------------------
@@ -56,29 +57,50 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # ----------------------------------------------------------------------------
-# Function sign-off: lock, design, bench and mutants
+# Function sign-off: lock, design, bench, mutants and coverage
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: signoff-function
 signoff-function:
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function
 
 # ----------------------------------------------------------------------------
+# Routed layout in CI
+# ----------------------------------------------------------------------------
+
+# Constraints against the routed netlist, in every mode and corner
+.PHONY: early-final scan-shift-final
+early-final: $(FLOW_WORK)/final.done
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/6_final.def --out $(BUILD)/signoff_early_final
+
+scan-shift-final: $(FLOW_WORK)/final.done
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_final
+
+# ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, outside CI
 # ----------------------------------------------------------------------------
 
+# The command's verdict comes first. The own checks, the routed-layout gate
+# and the scan shift through the routed netlist run even when it fails.
 .PHONY: signoff
 signoff: gds
-	signoff run $(CONFIG) --out $(BUILD)/signoff_full
+	status=0; \
+	  signoff run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
+	  $(MAKE) --no-print-directory route-gate || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
+	  $(MAKE) --no-print-directory equiv-final || status=1; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: model-test signoff-function place early check_floorplan check_floorplan_bad
+ci: model-test signoff-function place early check_floorplan check_floorplan_bad \
+    final route-gate route-gate-selftest early-final scan-shift-final scan-shift-selftest
 
 .PHONY: clean
 clean:

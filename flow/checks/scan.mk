@@ -5,12 +5,11 @@
 
 SCAN_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 SCAN_DIR       ?= build/scan
-SCAN_THREADS   ?= 8
+SCAN_THREADS   ?= 4
 SCAN_SEED      ?= 1
 SCAN_CONFIG    ?= flow/config.mk
 SCAN_PYTHON    ?= python3
 SCAN_OPENROAD  ?= openroad
-VERILATOR      ?= verilator
 SCAN_BENCH     := tb/scan_shift_tb.sv
 SCAN_MACROS    := tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x128.sv
 
@@ -35,14 +34,11 @@ SCAN_CELL_MODELS := $(addprefix $(SCAN_CELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v
                     asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 
 # The kit ships RVT models only, so each flavour gets a renamed copy. Every
-# flop and latch output also gets a 50 ps delay. The models' primitives update
-# within the clock's time step, and the simulator then lets about half of the
-# flops take their neighbour's new value, which halves every chain.
+# flop and latch output also gets a 50 ps delay. With the specify blocks off
+# the clock tree has no delay, and whether a flop takes its neighbour's old or
+# new value then depends on the simulator's order of events. One order was seen
+# to halve every chain. The delay gives the old value in any order.
 SCAN_CELL_EDIT := -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf \#0.05 (\2, \3);/'
-
-SCAN_MODEL := $(SCAN_DIR)/obj/Vscan_shift_tb
-SCAN_VERILATOR_FLAGS := --binary --timing -j $(SCAN_THREADS) --x-initial unique --x-assign unique \
-                        -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module scan_shift_tb
 
 # ------------------------------------------------------------------------------
 # Placed netlist
@@ -58,19 +54,18 @@ $(SCAN_PLACED): $(FLOW_WORK)/place.done flow/checks/read_layout.tcl
 	@echo "scan_shift: $@ written from $(SCAN_PLACED_DEF)"
 
 # ------------------------------------------------------------------------------
-# Trace, build and shift
+# Trace and shift
 # ------------------------------------------------------------------------------
 
 .PHONY: scan-shift scan-shift-selftest
 
-# The model is rebuilt only when the netlist, the bench, the models or the
-# options change, since a build takes several minutes.
 scan-shift: $(if $(filter $(SCAN_PLACED),$(SCAN_NETLIST)),$(SCAN_PLACED))
 	@mkdir -p $(SCAN_DIR)
 	@for file in $(SCAN_NETLIST) $(SCAN_BENCH) $(SCAN_MACROS) $(SCAN_CONFIG) $(SCAN_LEFS) $(SCAN_CELL_MODELS); do \
 	  test -f $$file || { echo "scan_shift: $$file is missing FAIL"; exit 1; }; done
-	@command -v $(VERILATOR) > /dev/null || { echo "scan_shift: no $(VERILATOR) on the path FAIL"; exit 1; }
-	@rm -f $(SCAN_DIR)/chains.mem $(SCAN_DIR)/shift.log
+	@test -n "$(SCAN_SIMULATOR)" && command -v $(SCAN_SIMULATOR) > /dev/null \
+	  || { echo "scan_shift: no simulator '$(SCAN_SIMULATOR)' on the path FAIL"; exit 1; }
+	@rm -rf $(SCAN_DIR)/chains.mem $(SCAN_DIR)/shift.log $(SCAN_DIR)/cells
 
 	@trace=0; $(SCAN_PYTHON) flow/checks/scan_chains.py --netlist $(SCAN_NETLIST) --lef $(SCAN_CELL_LEFS) \
 	    --config $(SCAN_CONFIG) --expect $(SCAN_DIR)/chains.mem --order $(SCAN_DIR)/chains.txt \
@@ -80,29 +75,17 @@ scan-shift: $(if $(filter $(SCAN_PLACED),$(SCAN_NETLIST)),$(SCAN_PLACED))
 	    echo "scan_shift: the trace gave no chains (exit $$trace) FAIL"; exit 1; \
 	  fi; \
 	  \
-	  { md5sum $(SCAN_NETLIST) $(SCAN_BENCH) $(SCAN_MACROS) $(SCAN_CELL_MODELS); \
-	    echo "$(SCAN_VERILATOR_FLAGS) $(SCAN_CELL_EDIT)"; $(VERILATOR) --version; } > $(SCAN_DIR)/model.key.new; \
-	  if cmp -s $(SCAN_DIR)/model.key.new $(SCAN_DIR)/model.key && [ -x $(SCAN_MODEL) ]; then \
-	    rm $(SCAN_DIR)/model.key.new; echo "scan_shift: model up to date in $(SCAN_DIR)/obj"; \
-	  else \
-	    rm -rf $(SCAN_DIR)/model.key $(SCAN_DIR)/obj $(SCAN_DIR)/cells; mkdir -p $(SCAN_DIR)/cells; \
-	    for model in $(SCAN_CELL_MODELS); do for flavour in R L SL; do \
-	      sed -E -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $(SCAN_CELL_EDIT) $$model \
-	        > $(SCAN_DIR)/cells/$$flavour.$$(basename $$model); \
-	    done; done; \
-	    if ! grep -q 'buf #0.05 (QN, int_fwire_IQN)' $(SCAN_DIR)/cells/R.asap7sc7p5t_SEQ_RVT_TT_220101.v; then \
-	      echo "scan_shift: the kit's flop models no longer take the output delay FAIL"; exit 1; \
-	    fi; \
-	    echo "scan_shift: building the model in $(SCAN_DIR)/obj"; \
-	    $(VERILATOR) $(SCAN_VERILATOR_FLAGS) -Mdir $(SCAN_DIR)/obj $(SCAN_DIR)/cells/*.v \
-	      $(SCAN_MACROS) $(SCAN_NETLIST) $(SCAN_BENCH) > $(SCAN_DIR)/build.log 2>&1 \
-	      || { grep -E '^%Error' $(SCAN_DIR)/build.log | head -n 10; \
-	           echo "scan_shift: the bench did not build, see $(SCAN_DIR)/build.log FAIL"; exit 1; }; \
-	    mv $(SCAN_DIR)/model.key.new $(SCAN_DIR)/model.key; \
+	  mkdir -p $(SCAN_DIR)/cells; \
+	  for model in $(SCAN_CELL_MODELS); do for flavour in R L SL; do \
+	    sed -E -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $(SCAN_CELL_EDIT) $$model \
+	      > $(SCAN_DIR)/cells/$$flavour.$$(basename $$model); \
+	  done; done; \
+	  if ! grep -q 'buf #0.05 (QN, int_fwire_IQN)' $(SCAN_DIR)/cells/R.asap7sc7p5t_SEQ_RVT_TT_220101.v; then \
+	    echo "scan_shift: the kit's flop models no longer take the output delay FAIL"; exit 1; \
 	  fi; \
 	  \
-	  simulation=0; $(SCAN_MODEL) +chains=$(SCAN_DIR)/chains.mem +trace_status=$$trace \
-	    +verilator+rand+reset+2 +verilator+seed+$(SCAN_SEED) > $(SCAN_DIR)/shift.log 2>&1 || simulation=$$?; \
+	  simulation=0; $(call scan_simulate,$(SCAN_DIR),$(SCAN_DIR)/cells/*.v,$(SCAN_MACROS) $(SCAN_NETLIST) $(SCAN_BENCH),\
+	    +chains=$(SCAN_DIR)/chains.mem +trace_status=$$trace) || simulation=$$?; \
 	  grep '^scan_shift: ' $(SCAN_DIR)/shift.log || true; \
 	  if ! grep -qE '^scan_shift: .* (PASS|FAIL)$$' $(SCAN_DIR)/shift.log; then \
 	    tail -n 5 $(SCAN_DIR)/shift.log; echo "scan_shift: no result from the simulation (exit $$simulation) FAIL"; exit 1; \
@@ -116,7 +99,7 @@ scan-shift: $(if $(filter $(SCAN_PLACED),$(SCAN_NETLIST)),$(SCAN_PLACED))
 # A copy of the placed netlist with one chain tied, one crossing into another
 # domain and one flop on the falling edge must fail.
 SCAN_CASE     := tests/cases/checks/scan
-SCAN_SELFTEST := build/scan/selftest
+SCAN_SELFTEST ?= build/scan/selftest
 
 scan-shift-selftest: $(SCAN_PLACED)
 	@mkdir -p $(SCAN_SELFTEST)
