@@ -12,3 +12,8 @@ route_lanes3,2026-12-25,a9a3dc4,route,3,95422,14890.2,1.9,0.0,4.5,3,13,"flow fig
 route_spacing_trial_lanes3,2026-12-25,a9a3dc4,route,3,,,3.3,0.0,7.4,1,0,"back-to-back macros 0.072 um apart in a copy of the floorplan script"
 route_flip_trial_lanes3,2026-12-25,a9a3dc4,route,3,,,3.0,0.0,6.4,1,0,"line buffers also flipped in y; line-buffer offset -32.3 ps misses the schedule"
 signoff_first_lanes3,2026-12-25,a9a3dc4,sign-off,3,95462,14894.0,12.3,,-107.9,3,0,"scan hold between scan clocks and scan_en slew failed; ir 3.54%; structure, crossings, record"
+route_grid_lanes3,2026-12-25,deadfc0,route,3,,,10.7,0.0,7.8,6,13,"M5 straps at 5.4 um, M7 to M9 at 10.8 um; drop estimate 1.54% VDD, 1.47% VSS; flow figures on extracted parasitics"
+route_gap_lanes3,2026-12-25,49eb0a6,route,3,,,6.2,0.0,6.4,6,0,"back-to-back macros 0.072 um apart, router report clean; drop estimate 1.56% VDD, 1.48% VSS"
+signoff_grid_lanes3,2026-12-25,49eb0a6,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"whole run, both modes at both corners; static drop 1.38% VDD, 1.24% VSS; stale pending rows for ir and record failed, throughput goal open; figures in runs/signoff.csv"
+scan_shift_routed,2026-12-25,85dd173,scan shift,3,,,,,,,,"final netlist, 16 of 16 chains and 19697 flops shift, four-state simulator, 9 s"
+early_routed,2026-12-25,85dd173,early sign-off,3,,,,,,,,"routed DEF: lock, taps, constrained, exceptions and sdc pass in both modes, 4 min"
