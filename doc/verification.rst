@@ -501,6 +501,17 @@ The following is not checked by the bench.
   complete one.
 * Changes that show at no pin. The survivors of the mutant check are listed
   in section 6.1.
+* Clock periods far from the signed-off ones. Run ``reset_min`` fails at
+  ``+period_ns`` 0.5 and 0.6 for seeds 1 to 6, and passes from 0.7 to 1.0.
+  The commit ahead of the ring resets is placed a fixed 8 ns before the frame
+  start rather than a number of ``clk_ring`` cycles, so at short periods the
+  ring reset of offset 1 falls more than two ``clk_ring`` cycles after the
+  commit and before the frame start. The bench then expects the new set at
+  frame 91 and the pins show the old one. Whether the design or the bench's
+  expectation is wrong in that case has not been settled. With the lead scaled
+  to 1.6 ``clk_ring`` periods the run passes at every period tried, which
+  points at the bench, but the bench is left as it is until the case is
+  understood.
 
 6.1 Mutant Survivors
 --------------------
