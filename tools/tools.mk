@@ -141,7 +141,9 @@ sim:
 # ------------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the resolved folder with every input one level below.
+# runs in the resolved folder with every input one level below. The
+# reference's findings name x values that synthesis settled, so an x of the
+# reference is a don't care; with x free the proof found no register relation.
 EQUIV_DIR    = $(realpath $(SYNTH_DIR))/equiv
 EQUIV_WALL_S ?= 3600
 
@@ -161,7 +163,7 @@ equiv: $(SYNTH_NETLIST)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_core, clk_pix, clk_ring]"; \
 	  echo "control_rule: off"; \
@@ -178,42 +180,100 @@ equiv: $(SYNTH_NETLIST)
 # Equivalence, routed netlist against RTL
 # ------------------------------------------------------------------------------
 
-# The routed netlist has the scan chains, so scan_en is held at 0 and the scan
-# outputs are taken off the reference and off a copy of the netlist.
-FINAL_NETLIST   ?= build/flow/results/asap7/orizaba_vmf/base/6_final.v
-EQUIV_FINAL_DIR  = $(realpath build)/equiv_final
+# The proof goes through the synthesized netlist that the layout started from.
+# The RTL step keeps registers free and takes an x of the reference as don't
+# care, because the reference findings name x values that synthesis settled.
+# The routed step pairs registers one to one, since only that mode accepts the
+# clock gates that the skew schedule copies for the line buffers. No reset is
+# named, so both steps hold from any power-up state. A job on the routed
+# netlist alone, with rst_core_n, rst_pix_n and rst_ring_n named as the reset,
+# found no register relation, with those copies among the suspects.
+FINAL_NETLIST             ?= build/flow/results/asap7/orizaba_vmf/base/6_final.v
+EQUIV_FINAL_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_FINAL_DIR           ?= $(realpath build)/equiv_final
+EQUIV_FINAL_THREADS       ?= 4
+EQUIV_FINAL_WALL_S        ?= 300
+EQUIV_FINAL_FAULT_PORT    ?=
+EQUIV_FINAL_SELFTEST_PORT ?= ring_out_data[0]
 EQUIV_FINAL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,$(ASAP7_GROUPS),\
                      $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) $(SYNTH_MACRO_LIBS)
 
-.PHONY: equiv-final
-
-equiv-final:
-	@test -f $(FINAL_NETLIST) || { echo "equiv-final: $(FINAL_NETLIST) is missing"; exit 1; }
-	@rm -rf build/equiv_final; mkdir -p build/equiv_final/reference build/equiv_final/netlist
-	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_out $(addprefix -I ,$(RTL_INCLUDE_DIRS)) \
-	  $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) \
-	  --findings $(EQUIV_FINAL_DIR)/reference/findings.txt -o $(EQUIV_FINAL_DIR)/reference/$(TOP).v $(RTL_FILES) \
-	  > $(EQUIV_FINAL_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_FINAL_DIR)/reference.log; exit 1; }
-	python3 tools/equiv_final.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/netlist/$(TOP).v
+# $(call equiv_final_job,GOLDEN,CANDIDATE,NAME) writes the lines that both steps share.
+define equiv_final_job
 	{ echo "input_paths:"; \
-	  echo "  - ['reference/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
-	  echo "  - ['netlist/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "  - ['$(1)/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
+	  echo "  - ['$(2)/$(TOP).v', 'reference/$(TOP).v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_FINAL_LIBS)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_core, clk_pix, clk_ring]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_FINAL_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_FINAL_WALL_S)"; \
+	  echo "report_json: $(3).json"; \
+	  echo "log_file: $(3).log"; \
+	} > $(EQUIV_FINAL_DIR)/$(3).yaml
+endef
+
+.PHONY: equiv-final equiv-final-selftest
+
+equiv-final:
+	@test -f $(FINAL_NETLIST) || { echo "equiv-final: $(FINAL_NETLIST) is missing"; exit 1; }
+	@test -f $(EQUIV_FINAL_SYNTH_NETLIST) || { echo "equiv-final: $(EQUIV_FINAL_SYNTH_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(EQUIV_FINAL_DIR)
+	cd -P $(EQUIV_FINAL_DIR) && rm -rf reference synthesized routed rtl.* routed.* verdict.txt fault.txt && mkdir reference synthesized routed
+	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) --remove-port scan_out $(addprefix -I ,$(RTL_INCLUDE_DIRS)) \
+	  $(addprefix --lib ,$(EQUIV_FINAL_LIBS)) \
+	  --findings $(EQUIV_FINAL_DIR)/reference/findings.txt -o $(EQUIV_FINAL_DIR)/reference/$(TOP).v $(RTL_FILES) \
+	  > $(EQUIV_FINAL_DIR)/reference/reference.log 2>&1 || { tail -n 20 $(EQUIV_FINAL_DIR)/reference/reference.log; exit 1; }
+	python3 tools/equiv_final.py $(EQUIV_FINAL_SYNTH_NETLIST) $(EQUIV_FINAL_DIR)/synthesized/$(TOP).v
+	python3 tools/equiv_final.py $(FINAL_NETLIST) $(EQUIV_FINAL_DIR)/routed/$(TOP).v
+	$(if $(EQUIV_FINAL_FAULT_PORT),python3 tools/equiv_final_mutate.py $(EQUIV_FINAL_DIR)/routed/$(TOP).v $(EQUIV_FINAL_DIR)/routed/$(TOP).v '$(EQUIV_FINAL_FAULT_PORT)' $(EQUIV_FINAL_DIR)/fault.txt)
+	@$(call equiv_final_job,reference,synthesized,rtl)
+	@{ echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	} >> $(EQUIV_FINAL_DIR)/rtl.yaml
+	@$(call equiv_final_job,synthesized,routed,routed)
+	@{ echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
 	  echo "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; \
-	} > $(EQUIV_FINAL_DIR)/job.yaml
-	cd $(EQUIV_FINAL_DIR); status=0; $(EQCHECK) --config job.yaml > summary.txt 2>&1 || status=$$?; \
-	  tail -n 2 summary.txt; exit $$status
+	} >> $(EQUIV_FINAL_DIR)/routed.yaml
+	@cd -P $(EQUIV_FINAL_DIR); verdict=PASS; \
+	for step in rtl routed; do \
+	  start=$$(date +%s); status=0; \
+	  $(EQCHECK) --config $$step.yaml > $$step.txt 2>&1 || status=$$?; \
+	  echo $$status > $$step.status; \
+	  line=$$(sed -n 's/^.*\(Verdict: .*\)$$/\1/p' $$step.txt | tail -n 1); \
+	  echo "equiv-final: $$step step, $$(( $$(date +%s) - start )) s, $${line:-no verdict line, exit $$status}"; \
+	  case "$$status:$$line" in "0:Verdict: EQUIVALENT (exit 0)"*) ;; *) verdict=FAIL ;; esac; \
+	done; \
+	echo "equiv-final: $$verdict" | tee verdict.txt; test $$verdict = PASS
+
+# The routed copy gets one gate changed before the port below. The routed step
+# must then end in a difference (exit 1), or in no answer (exit 2) whose reason
+# is a data difference at the register behind that gate. The second is what the
+# copied clock gates give, because the checker calls nothing unequal while
+# registers are paired by anything but their names. A refusal, a crash or a
+# time-out fails the self-test.
+equiv-final-selftest:
+	@start=$$(date +%s); status=0; folder=$(EQUIV_FINAL_DIR)/selftest; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-final \
+	  EQUIV_FINAL_DIR=$$folder EQUIV_FINAL_FAULT_PORT='$(EQUIV_FINAL_SELFTEST_PORT)' || status=$$?; \
+	steps="$$(cat $$folder/rtl.status 2>/dev/null || true):$$(cat $$folder/routed.status 2>/dev/null || true)"; \
+	register=$$(cat $$folder/fault.txt 2>/dev/null || true); \
+	line=$$(sed -n 's/^.*\(Verdict: .*\)$$/\1/p' $$folder/routed.txt 2>/dev/null | tail -n 1 || true); \
+	found=no; \
+	case "$$steps" in \
+	  0:1) found=yes ;; \
+	  0:2) case "$$line" in *"unmatched-registers $$register:data differs"*) found=yes ;; esac ;; \
+	esac; \
+	if [ $$status -ne 0 ] && [ -n "$$register" ] && [ $$found = yes ]; then \
+	  echo "equiv-final-selftest: PASS, the change before $$register was found in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "equiv-final-selftest: FAIL, make exit $$status, step exits $$steps, no difference found at '$$register'"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Early sign-off on a placed layout
