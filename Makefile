@@ -78,6 +78,9 @@ early-final: $(FLOW_WORK)/final.done
 scan-shift-final: $(FLOW_WORK)/final.done
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan_final
 
+# Routed netlist against the RTL, through the synthesized netlist
+equiv-final equiv-final-selftest: $(FLOW_WORK)/final.done
+
 # ----------------------------------------------------------------------------
 # Whole sign-off from a clean build, outside CI
 # ----------------------------------------------------------------------------
@@ -100,7 +103,8 @@ signoff: gds
 
 .PHONY: ci
 ci: model-test signoff-function place early check_floorplan check_floorplan_bad \
-    final route-gate route-gate-selftest early-final scan-shift-final scan-shift-selftest
+    final route-gate route-gate-selftest early-final scan-shift-final scan-shift-selftest \
+    equiv-final equiv-final-selftest
 
 .PHONY: clean
 clean:
