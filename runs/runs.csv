@@ -17,3 +17,5 @@ route_gap_lanes3,2026-12-25,49eb0a6,route,3,,,6.2,0.0,6.4,6,0,"back-to-back macr
 signoff_grid_lanes3,2026-12-25,49eb0a6,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"whole run, both modes at both corners; static drop 1.38% VDD, 1.24% VSS; stale pending rows for ir and record failed, throughput goal open; figures in runs/signoff.csv"
 scan_shift_routed,2026-12-25,85dd173,scan shift,3,,,,,,,,"final netlist, 16 of 16 chains and 19697 flops shift, four-state simulator, 9 s"
 early_routed,2026-12-25,85dd173,early sign-off,3,,,,,,,,"routed DEF: lock, taps, constrained, exceptions and sdc pass in both modes, 4 min"
+signoff_clean_clone,2026-12-25,21e9484,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"make signoff from a fresh clone: SIGNOFF OPEN, 28 pass, throughput goal open, record 17 of 17; gate, own checks and scan shift pass; single-job equivalence stopped"
+equiv_routed,2026-12-25,98bc10a,equivalence,3,,,,,,,,"routed netlist proved equal to the RTL through the synthesized one, 47 s; self-test found the planted gate change in 56 s"

@@ -41,6 +41,7 @@ layout.
 | Line and branch coverage | at least 90% | 100% / 100% | sign-off `coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
 | Scan shift, final netlist | every chain | 16 of 16 chains, 19,697 flops | `make scan-shift-final` |
+| Equivalence, routed netlist to RTL | proved | equivalent, 45 s | `make equiv-final` |
 | Whole sign-off, both modes, both corners | SIGNOFF PASS | 27 checks pass; throughput goal open | `runs/runs.csv` `signoff_grid_lanes3` |
 
 The sign-off run that made these figures still listed the static drop and
@@ -93,9 +94,10 @@ through placement with early sign-off and the floorplan check, then the flow
 through detailed routing, the routed-layout gate (legal macros, connected
 supplies, no unrouted net, no router violation, no negative slack that
 `signoff/pending` does not list), early sign-off of the routed netlist
-(unconstrained endpoints and constraints that match nothing), and the scan
-shift through every chain of the final netlist. Each own check is also seen
-to fail on a bad input. `make model` runs the Murphi models of the read path
+(unconstrained endpoints and constraints that match nothing), the scan shift
+through every chain of the final netlist, and the proof that the routed
+netlist equals the RTL. Each own check, and the equivalence proof, is also
+seen to fail on a bad input. `make model` runs the Murphi models of the read path
 (it needs the Debian package `rumur`). `make signoff` rebuilds the layout
 from a clean checkout to the GDS, runs the whole sign-off, and then the
 routed-layout gate, the own checks, the scan shift and the equivalence of the
