@@ -476,7 +476,10 @@ The following is not checked by the bench.
 
 * ``LANES`` other than the design's default. The bench has no way to set it
   without overriding a parameter of ``dut``.
-* Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read.
+* Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read. The chains
+  are shifted through the final netlist by the scan shift simulation of the
+  own checks (``make scan-shift-final``), and capture in scan mode is not
+  simulated at all.
 * The upper halves of ``PIX_COUNT`` and ``CYCLE_COUNT`` at a value other than
   0 and 1. A low then high read pair is checked only for consistency with the
   frame size.
