@@ -19,3 +19,5 @@ scan_shift_routed,2026-12-25,85dd173,scan shift,3,,,,,,,,"final netlist, 16 of 1
 early_routed,2026-12-25,85dd173,early sign-off,3,,,,,,,,"routed DEF: lock, taps, constrained, exceptions and sdc pass in both modes, 4 min"
 signoff_clean_clone,2026-12-25,21e9484,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"make signoff from a fresh clone: SIGNOFF OPEN, 28 pass, throughput goal open, record 17 of 17; gate, own checks and scan shift pass; single-job equivalence stopped"
 equiv_routed,2026-12-25,98bc10a,equivalence,3,,,,,,,,"routed netlist proved equal to the RTL through the synthesized one, 47 s; self-test found the planted gate change in 56 s"
+signoff_open,2026-12-25,a361b58,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"whole run in the working tree, locked copies compared: SIGNOFF OPEN, 29 pass, throughput goal open, record 17 of 17, 24 min"
+ci_clean_clone,2026-12-25,596f5a7,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME: passes in 16 min 15 s, flow through routing, routed gate, early sign-off, scan shift and equivalence of the final netlist"

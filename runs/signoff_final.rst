@@ -33,6 +33,14 @@ The verdict line was the one below.
     SIGNOFF OPEN orizaba_vmf (not signed off): 28 passed; open: goals;
     not applicable: lock, frozen, antenna, rebuilt, levels
 
+A whole run in the working tree at commit a361b58, on the same layout and
+with the locked copies compared, ended as below in 24 minutes.
+
+::
+
+    SIGNOFF OPEN orizaba_vmf (not signed off): 29 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, levels
+
 The one open item is the throughput goal, whose locked minimum of 3.8 pixels
 per core cycle assumes four lanes (``signoff/pending``). The sign-off took
 30 minutes of the run.

@@ -42,11 +42,12 @@ layout.
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
 | Scan shift, final netlist | every chain | 16 of 16 chains, 19,697 flops | `make scan-shift-final` |
 | Equivalence, routed netlist to RTL | proved | equivalent, 45 s | `make equiv-final` |
-| Whole sign-off, both modes, both corners | SIGNOFF PASS | 27 checks pass; throughput goal open | `runs/runs.csv` `signoff_grid_lanes3` |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, throughput goal open | `runs/signoff_final.rst` |
 
-The sign-off run that made these figures still listed the static drop and
-the record as pending, and failed only because those rows no longer matched
-a failure. Both rows have since been removed.
+The run that recorded these figures still listed the static drop and the
+record as pending, and failed only because those rows no longer matched a
+failure. Both rows were removed, and the next whole run on the same layout
+(commit a361b58) ended SIGNOFF OPEN with every figure within the record.
 
 ## Status
 
