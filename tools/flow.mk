@@ -46,7 +46,9 @@ CTS_INPUTS       := $(FLOW_KEYS)/place flow/backend.mk $(FLOW_ESTIMATES) flow/sk
     flow/cts_prepare.tcl flow/cts_post.tcl flow/cts_schedule.tcl flow/cts_repair.tcl flow/cts_scan_hold.tcl \
     $(FLOW_SCAN_SDC)
 ROUTE_INPUTS     := $(FLOW_KEYS)/cts flow/global_route_setup.tcl
-FINAL_INPUTS     := $(FLOW_KEYS)/route flow/final_setup.tcl flow/final_timing.tcl
+ECO_INPUTS       := $(FLOW_KEYS)/route flow/eco.tcl flow/backend.mk $(FLOW_ESTIMATES) $(FLOW_SDC) $(FLOW_SCAN_SDC) \
+    flow/global_route_setup.tcl
+FINAL_INPUTS     := $(FLOW_KEYS)/eco flow/final_setup.tcl flow/final_timing.tcl
 GDS_INPUTS       := $(FLOW_KEYS)/final
 
 define stage_key
@@ -78,7 +80,10 @@ $(FLOW_KEYS)/cts: flow-keys-always $(FLOW_KEYS)/place
 $(FLOW_KEYS)/route: flow-keys-always $(FLOW_KEYS)/cts
 	$(call stage_key,$(ROUTE_INPUTS))
 
-$(FLOW_KEYS)/final: flow-keys-always $(FLOW_KEYS)/route
+$(FLOW_KEYS)/eco: flow-keys-always $(FLOW_KEYS)/route
+	$(call stage_key,$(ECO_INPUTS))
+
+$(FLOW_KEYS)/final: flow-keys-always $(FLOW_KEYS)/eco
 	$(call stage_key,$(FINAL_INPUTS))
 
 $(FLOW_KEYS)/gds: flow-keys-always $(FLOW_KEYS)/final
@@ -142,12 +147,13 @@ placed_picture: $(FLOW_WORK)/place.done
 # Clock tree, routing, final report and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route final gds routed_picture
+.PHONY: cts route eco final gds routed_picture
 
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/orizaba_vmf/base
 
 cts: $(FLOW_WORK)/cts.done
 route: $(FLOW_WORK)/route.done
+eco: $(FLOW_WORK)/eco.done
 final: $(FLOW_WORK)/final.done
 gds: $(FLOW_WORK)/gds.done
 
@@ -171,7 +177,19 @@ $(FLOW_WORK)/route.done: $(FLOW_KEYS)/route $(FLOW_WORK)/cts.done
 	  echo "route: $$overflow gcell edges over capacity after global routing, $$violations router violations"
 	touch $@
 
-$(FLOW_WORK)/final.done: $(FLOW_KEYS)/final $(FLOW_WORK)/route.done
+# The ECO reads the router's database (5_3_fillcell.odb) and writes the one
+# that the final report reads (5_route.odb), so it can run again on its own.
+$(FLOW_WORK)/eco.done: $(FLOW_KEYS)/eco $(FLOW_WORK)/route.done
+	FUNC_SDC_FILE=$(abspath $(FLOW_SDC)) SCAN_SDC_FILE=$(abspath $(FLOW_SCAN_SDC)) \
+	  $(ORFS_MAKE) LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES)) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	  > $(FLOW_WORK)/eco.log 2>&1 || { tail -n 20 $(FLOW_WORK)/eco.log; exit 1; }
+	@grep -e '^eco:' -e 'RSZ-0032' -e 'RSZ-0132' -e 'Completing 100%' $(FLOW_WORK)/eco.log | tail -n 6
+	@cat $(FLOW_REPORTS)/5_4_eco.rpt
+	@violations=$$(grep -c '^violation type' $(FLOW_REPORTS)/5_4_eco_drc.rpt || true); \
+	  echo "eco: $$violations router violations after the ECO"
+	touch $@
+
+$(FLOW_WORK)/final.done: $(FLOW_KEYS)/final $(FLOW_WORK)/eco.done
 	$(ORFS_MAKE) LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES)) do-finish
 	@test -s $(FLOW_REPORTS)/6_timing.rpt || { echo "final: no timing report"; exit 1; }
 	@head -7 $(FLOW_REPORTS)/6_timing.rpt
