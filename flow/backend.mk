@@ -27,6 +27,16 @@ export HOLD_SLACK_MARGIN       = 5
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/global_route_setup.tcl
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold is padded to 10 ps at FF in the flow's extraction, which the sign-off
+# extraction reads up to 4 ps shorter on the scan inputs, so the block keeps
+# 5 ps for flat timing at the chip top.
+export ECO_SETUP_MARGIN        = 0
+export ECO_HOLD_MARGIN         = 10
+
+# ------------------------------------------------------------------------------
 # Final report
 # ------------------------------------------------------------------------------
 

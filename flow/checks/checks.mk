@@ -159,11 +159,11 @@ CHECK_REPORTS ?= build/flow/reports/asap7/orizaba_vmf/base
 
 .PHONY: route-gate route-gate-selftest
 
-# Legal macros, connected supplies, no unrouted net, no router violation and
-# no negative slack that signoff/pending does not list
+# Legal macros, connected supplies, no unrouted net, no router violation after
+# the ECO and no negative slack that signoff/pending does not list
 route-gate:
 	$(call run_check,route_gate,route_gate.tcl,)
-	python3 flow/checks/route_gate.py --drc $(CHECK_REPORTS)/5_route_drc.rpt \
+	python3 flow/checks/route_gate.py --drc $(CHECK_REPORTS)/5_4_eco_drc.rpt \
 	  --timing $(CHECK_REPORTS)/6_timing.rpt --pending $(CHECK_PENDING)
 
 # Each half of the gate must fail on its bad input
