@@ -69,6 +69,7 @@ CHECK_CORNERS := slow fast
 CHECK_MODES   := func scan
 
 CHECK_TREE_TARGETS  := $(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(corner))
+skew_table           = $(CHECK_DIR)/skew_schedule_$(1).rst
 CHECK_SLEW_TARGETS  := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-slew-$(mode)-$(corner)))
 
 .PHONY: check-hold-buffer-area check-slvt-share check-outline $(CHECK_TREE_TARGETS) $(CHECK_SLEW_TARGETS)
@@ -82,11 +83,14 @@ check-slvt-share:
 check-outline:
 	$(call run_check,outline,outline.tcl,OUTLINE_FROZEN=$(OUTLINE_FROZEN))
 
-# Functional clocks, one corner per session
+# Functional clocks, one corner per session. The check also writes the skew
+# schedule beside its measured offsets, and an old table is removed first so
+# that a session that ends early leaves none behind.
 $(CHECK_TREE_TARGETS): check-clock-tree-%:
+	@rm -f $(call skew_table,$*)
 	$(call run_check,clock_tree_$*,clock_tree.tcl,CHECK_CORNER=$* CHECK_LIBS="$(CHECK_LIBS_$*)" \
 	  CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl \
-	  SKEW_SCHEDULE=$(SKEW_SCHEDULE))
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) SKEW_TABLE=$(call skew_table,$*))
 
 # Clock-tree slew in each mode at each corner
 $(CHECK_SLEW_TARGETS): check-clock-slew-%:

@@ -67,7 +67,8 @@ foreach row $schedule {
         }
     }
     dict set groups $name [dict create clock $clock kind [lindex $members 0] \
-        pattern [lindex $members 1] target [dict get $offsets $corner] sinks {} cells 0]
+        pattern [lindex $members 1] target [dict get $offsets $corner] reason [string trim $reason] \
+        sinks {} cells 0]
 }
 
 # Cells that each query finds, so that a member off the clock is caught.
@@ -134,6 +135,7 @@ foreach clock $clocks {
     set free_mean [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
     set skew      [expr {$free_max - $free_min}]
     dict set clock_mean $clock $free_mean
+    dict set clock_free $clock [llength $free_arrivals]
     dict set summary insertion $clock $insertion
     dict set summary skew $clock $skew
 
@@ -169,6 +171,7 @@ foreach name [dict keys $groups] {
     set mean   [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set offset [expr {$mean - [dict get $clock_mean $clock]}]
     set miss   [expr {abs($offset - $target)}]
+    dict set groups $name offset $offset
     set worst_miss [expr {max($worst_miss, $miss)}]
     puts [format "%-16s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $name $clock [llength $sinks] $mean $offset $target $miss]
 
@@ -180,6 +183,114 @@ foreach name [dict keys $groups] {
         lappend failures [format "group %s: measured offset %.1f ps beyond %.0f ps" $name $offset $offset_limit]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Schedule table
+# ------------------------------------------------------------------------------
+
+# A cell of several lines continues under its first line, with the other
+# columns blank, as a simple table allows.
+proc write_table {channel header rows} {
+    set widths [lmap title $header {string length $title}]
+    foreach row $rows {
+        set column 0
+        foreach cell $row {
+            foreach line [split $cell "\n"] {
+                lset widths $column [expr {max([lindex $widths $column], [string length $line])}]
+            }
+            incr column
+        }
+    }
+    set rule [join [lmap width $widths {string repeat "=" $width}] "  "]
+    set format [join [lmap width $widths {string cat "%-" $width "s"}] "  "]
+
+    puts $channel $rule
+    puts $channel [string trimright [format $format {*}$header]]
+    puts $channel $rule
+    foreach row $rows {
+        set height [tcl::mathfunc::max {*}[lmap cell $row {llength [split $cell "\n"]}]]
+        for {set line 0} {$line < $height} {incr line} {
+            set cells [lmap cell $row {lindex [split $cell "\n"] $line}]
+            puts $channel [string trimright [format $format {*}$cells]]
+        }
+    }
+    puts $channel $rule
+    puts $channel ""
+}
+
+proc wrap_text {text width} {
+    set lines {}
+    set line ""
+    foreach word [regexp -all -inline {\S+} $text] {
+        if {$line ne "" && [string length "$line $word"] > $width} {
+            lappend lines $line
+            set line $word
+        } else {
+            set line [string trim "$line $word"]
+        }
+    }
+    lappend lines $line
+    return [join $lines "\n"]
+}
+
+proc thousands {number} {
+    return [regsub -all {\d(?=(\d{3})+$)} $number {&,}]
+}
+
+set corner_name [dict get {slow {slow corner (SS)} fast {fast corner (FF)}} $corner]
+
+set group_rows {}
+set member_rows {}
+set misses 0
+foreach name [dict keys $groups] {
+    set kind    [dict get $groups $name kind]
+    set pattern [dict get $groups $name pattern]
+    set sinks   [dict get $groups $name sinks]
+    set target  [dict get $groups $name target]
+    set offset  [dict get $groups $name offset]
+    set difference [expr {$offset - $target}]
+    if {abs($difference) > $offset_tolerance} {
+        incr misses
+    }
+
+    set count [dict get $groups $name cells]
+    set members [expr {$kind eq "master" ? "$count x $pattern" : "$count matching $pattern"}]
+    lappend group_rows [list $name $members [format %.1f $target] [format %.1f $offset] \
+        [format %+.1f $difference] [wrap_text [dict get $groups $name reason] 48]]
+
+    set mean [dict get $clock_mean [dict get $groups $name clock]]
+    foreach sink [lsort -index 0 -dictionary $sinks] {
+        lassign $sink inst arrival
+        set inst [string map {\\ {}} $inst]
+        lappend member_rows [list "``$inst``" $name [format %.1f $arrival] [format %.1f [expr {$arrival - $mean}]]]
+    }
+}
+
+set tolerance [format %.0f $offset_tolerance]
+set references [lmap clock [lsort -unique [lmap name [dict keys $groups] {dict get $groups $name clock}]] {
+    format "%.1f ps over the %s unscheduled sinks of %s" [dict get $clock_mean $clock] \
+        [thousands [dict get $clock_free $clock]] $clock
+}]
+set introduction "At the $corner_name, with $parasitics, each offset is the mean late clock\
+    arrival of the group's members less the mean arrival of the clock's unscheduled sinks\
+    ([join $references {, }]). A group may differ from its target by $tolerance ps.\
+    The schedule and the measured offsets at this corner are listed below, in ps."
+if {$misses == 0} {
+    set outcome "Every group lies within $tolerance ps of its target at the $corner_name."
+} else {
+    set outcome "$misses of [dict size $groups] groups miss their target by more than $tolerance ps\
+        at the $corner_name."
+}
+
+set table_file $::env(SKEW_TABLE)
+set channel [open $table_file w]
+puts $channel [wrap_text $introduction 79]
+puts $channel ""
+write_table $channel {Group Members Target Measured Difference Reason} $group_rows
+puts $channel [wrap_text "$outcome The arrival of each member is listed below, in ps." 79]
+puts $channel ""
+write_table $channel {Instance Group Arrival Offset} $member_rows
+close $channel
 
 # ------------------------------------------------------------------------------
 # Summary
