@@ -42,6 +42,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/views.mk
 include model/murphi/model.mk
 include flow/checks/checks.mk
 include tools/xcheck.mk
@@ -130,8 +131,8 @@ skew-schedule-table:
 
 # The command's verdict comes first. The own checks, the routed-layout gate
 # and the scan shift through the routed netlist run even when it fails.
-.PHONY: signoff
-signoff: gds
+.PHONY: signoff release
+signoff: gds views
 	status=0; \
 	  signoff run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
 	  $(MAKE) --no-print-directory route-gate || status=1; \
@@ -140,6 +141,18 @@ signoff: gds
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  exit $$status
 
+# The release bars: nothing may be open
+release: gds views
+	signoff run $(CONFIG) --release --out $(BUILD)/signoff_release
+
+# ----------------------------------------------------------------------------
+# Committed views against the ones just built
+# ----------------------------------------------------------------------------
+
+.PHONY: rebuilt
+rebuilt: views
+	signoff run $(CONFIG) --only rebuilt --out $(BUILD)/signoff_rebuilt
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -147,7 +160,7 @@ signoff: gds
 .PHONY: ci
 ci: model-test signoff-function place early check_floorplan check_floorplan_bad \
     final route-gate route-gate-selftest early-final scan-shift-final scan-shift-selftest \
-    equiv-final equiv-final-selftest
+    equiv-final equiv-final-selftest views views-check views-check-selftest rebuilt
 
 .PHONY: clean
 clean:

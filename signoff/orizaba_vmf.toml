@@ -23,6 +23,16 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# Hand-off views: the committed abstract and timing models must equal those
+# that make views has just built from the final routed database.
+[[rebuilt]]
+committed = "views/orizaba_vmf.lef"
+built = "build/views/orizaba_vmf.lef"
+
+[[rebuilt]]
+committed = "views/orizaba_vmf_func_*.lib"
+built = "build/views/orizaba_vmf_func_*.lib"
+
 # Scan is stitched after placement: the chains rewire scan_out and every
 # flop's scan input, and scan_en reaches the flops and the clock gates.
 [[inserted]]
