@@ -471,10 +471,28 @@ the response word of the ring packet has bit 0 set, and
 after a commit, since the committed set does not change until the next
 accepted commit.
 
-A commit whose generation change reaches clk_pix before a frame start takes
-effect at that frame, and otherwise at the next one. Which of the two applies
-for a commit within a few cycles of the frame start is not specified, but both
-domains always change on the same frame.
+A commit is accepted at the clk_ring edge after the one that samples the data
+word of its packet. Where no synchronizer goes metastable, as in simulation, it
+takes effect at a frame start whose cycle begins on the third clk_pix edge
+after that clk_ring edge or on a later one, and otherwise at the next frame
+start. The minimum lead of a commit ahead of a frame start is therefore three
+clk_pix edges, which is more than two clk_pix cycles. In silicon the
+synchronizer may add one edge, so a commit with a lead of three or four edges
+may take effect at either frame. Both domains always change on the same
+frame.
+
+A ring reset cancels every commit that the pixel domain has not loaded when it
+sees the ring in reset, on the second clk_pix edge after the ring's internal
+reset asserts (section 2.3). The ring then returns the committed set to its
+defaults and the generation to the one last loaded. When the reset pin falls
+after the clk_ring edge that samples the data word of a commit, the internal
+reset asserts one clk_ring cycle after the commit is accepted at the earliest,
+and clk_pix sees it on the third clk_pix edge after the acceptance at the
+earliest. A frame start that begins on that edge still loads the commit, so a
+commit made at the minimum lead takes effect whatever ring reset follows it. A
+commit made after a ring reset needs no longer lead. Its data word is sampled
+on the fourth clk_ring edge after the pin rises at the earliest, when the
+pixel domain no longer ignores the ring.
 
 After a pixel reset, the first frame start loads the committed set whatever
 the generation. It comes eight clk_pix cycles after the reset ends, so that
@@ -861,6 +879,27 @@ status clear toggles (2)   clk_ring     pix, core    toggle, two flops
 counters toggle            clk_core     clk_ring     toggle, two flops
 counters                   clk_core     clk_ring     held until the next frame
 =========================  ===========  ===========  ==============================
+
+11.6 Clock gating
+-----------------
+
+Each read port with its unpacker, the main zoom, the PIP scaler and each
+overlay plane runs on its own gated copy of clk_core. A gate is open in every
+cycle of a core reset and in the ``frame_start`` cycle, and also in the cycles
+given in the table below. In every other cycle it is closed and its gated clock
+does not toggle. In scan mode every gate passes the clock (section 2.2).
+
+==================  ==============================================================
+Unit                Gate also open
+==================  ==============================================================
+``read_port``       plane enabled in the core shadow, the cycle after it was
+                    enabled, flushing, a burst outstanding or a beat stored
+``main_zoom``       main video enabled
+``pip_scaler``      PIP enabled, or a group in its pipeline
+``overlay_plane``   overlay enabled, or a group in its pipeline
+==================  ==============================================================
+
+The gates save power only, and no result at the ports depends on them.
 
 12. Read Path Models
 ====================

@@ -136,10 +136,19 @@ samples the pins on the rising edge, sees them at the twelfth edge after the
 rise. Any other count fails. Where the pin happens to rise on an edge, the
 edge may or may not sample it, and 11 to 13 are accepted.
 
+Runs that place an event relative to a frame start take the frame start inside
+the design as the ``clk_pix`` edge that begins its cycle (h = 0, v = 0). That
+edge comes two edges before the monitor sees the cycle on the pins, because the
+outputs are registered and the monitor samples them on the next edge.
+
 A commit accepted within 25 ns of a frame start may take effect at that frame
 or at the next one. For such a frame the monitor follows both sets and keeps
 the one that the outputs show, first by the raster and then by the first
-active group. A commit must take effect by the frame after the one it met.
+active group. A commit must take effect by the frame after the one it met. A
+ring reset may cancel a pending commit (specification section 6.2), so after
+one the monitor accepts either set until 25 ns after the pin fell, and the old
+set from then on. The exact outcomes on both sides of the minimum lead are
+checked by ``reset_min``.
 
 The scoreboard compares every active group with the expected frame of the set
 shown. A line may match the expected frame up to a group and be border colour
@@ -241,16 +250,69 @@ generation in flight), ``rst_pix_n`` in each of 6 cycles after a commit, and
 all three at once and at random overlaps. After each, a frame must be shown
 exactly.
 
+The ring resets after a commit are run twice for each cycle. In the first case
+the ``clk_ring`` edge that accepts the commit falls half a ``clk_pix`` cycle
+inside the minimum lead of specification section 6.2, so the frame start is
+the third ``clk_pix`` edge after it and must load the new set. In the second
+it falls half a cycle short of that lead, so the frame start is the second
+edge, the commit misses it, and the ring reset must cancel it. That frame and
+the next must show the expected set exactly. A design that needs a longer lead
+fails the first case, and one that needs a shorter lead fails the second. Both
+failures were seen with the bench's lead set to two and to four edges.
+
+2.5.1 Commit lead and ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier form of this run placed the commit a fixed 8 ns ahead of the frame
+start. It failed at ``+period_ns`` 0.5 and 0.6 for seeds 1 to 6 and passed from
+0.7 to 1.0. The failure was traced at 0.5 ns with seed 1, with the times in the
+table below.
+
+=================================================================  =========
+Event                                                              Time (ns)
+=================================================================  =========
+Data word of the commit sampled                                    8798.48
+Commit accepted, commit generation changes                         8801.42
+Commit generation seen in ``clk_pix``                              8802.53
+``rst_ring_n`` falls, 1.5 ``clk_ring`` cycles after the data word  8802.89
+Ring internal reset asserts                                        8807.30
+``clk_pix`` sees the ring in reset                                 8808.46
+Frame start, no load                                               8813.41
+=================================================================  =========
+
+The pixel domain saw the ring in reset before the frame start, so the design
+cancelled the commit and kept the old set, which is the outcome that
+specification section 6.2 requires. The bench was at fault in two places. It
+took the frame start inside the design to be seven ``clk_pix`` cycles earlier
+than it is, so the commit lay 8 ns plus seven ``clk_pix`` cycles ahead of the
+frame start and most ring resets fell before it. And the monitor expected
+every commit older than 25 ns at a frame start to show, even where a ring
+reset had reached ``clk_pix`` before that frame start. Both were corrected and
+the lead is now counted in ``clk_pix`` edges. The run passes at ``+period_ns``
+0.5, 0.6, 0.7, 0.851 and 1.0 for seeds 1 to 6.
+
+The same correction moved the other resets of this run that are placed after
+a frame start. Before it, the core resets fell 2.6 to 13.6 ``clk_core`` cycles
+ahead of the frame start and the pixel resets 6.7 ``clk_pix`` cycles ahead to
+0.3 after, so the core resets never met a frame toggle in flight and the pixel
+resets met one only in their last cycle. They now follow the frame start.
+
 2.6 commit_sweep
 ----------------
 
-201 commits are placed from 10 ns before to 10 ns after a frame start in
-0.1 ns steps. They alternate between two border-colour sets that differ in
+201 commits are placed so that the ``clk_ring`` edge that accepts each one
+falls from 10 ns before to 10 ns after a frame start, in 0.1 ns steps. They alternate between two border-colour sets that differ in
 sync polarity, so the pixel domain's choice shows on the raster, and in
 border colour, so the core's choice shows in the picture. The registers of
 the next set are written after each commit and before its frame start. Each
 commit must show completely in the frame it met or in the next one, and the
-outcome must change only once along the sweep. Before the sweep a second
+outcome must change only once along the sweep. It must also follow the
+minimum lead of specification section 6.2: a commit accepted before the
+second ``clk_pix`` edge ahead of the frame start shows in that frame, and one
+accepted after it in the next, while a commit within 1 ps of that edge may do
+either. The change falls 3.3 ns before the frame start at every period and
+seed tried, as the lead gives for a ``clk_pix`` period of 1.6835 ns. A lead of
+two or four edges in the bench fails the run. Before the sweep a second
 commit while the first is pending must be refused with data 1 and copy
 nothing, and ``PENDING`` and ``COMMIT_REFUSED`` are read back.
 
@@ -354,9 +416,9 @@ workload                     182.8 us           214,759             2.7 s
 reset_core                   10.8 us            12,736              0.2 s
 reset_pix                    7.2 us             8,513               0.1 s
 reset_ring                   15.7 us            18,433              0.2 s
-reset_min                    24.9 us            29,274              0.1 s
-commit_sweep                 22.3 us            26,231              0.2 s
-underflow                    110.6 us           129,980             0.5 s
+reset_min                    28.9 us            33,948              0.1 s
+commit_sweep                 22.3 us            26,228              0.2 s
+underflow                    112.6 us           132,259             0.5 s
 axi_interleave               15.7 us            18,435              0.1 s
 murphi                       24.3 us            28,502              0.5 s
 windows                      35.6 us            41,845              0.5 s
@@ -496,25 +558,17 @@ The following is not checked by the bench.
   longer would still pass.
 * Windows that leave the active area, whose pixels specification section 5.8
   leaves unspecified.
-* Which of the two frames a commit near a frame start takes effect in, which
-  specification section 6.2 leaves free. The bench checks only that the
-  outcome changes once along the sweep.
+* A commit made right after a ring reset at the minimum lead of
+  specification section 6.2. ``reset_ring`` only checks that the next commit
+  is accepted and shown.
+* The clock-gating rule of specification section 11.6, which shows at no pin.
+  The bench does not reach inside the design, so an open gate is not seen
+  (section 6.1).
 * The number of bursts of each frame. Each address is checked for its place in
   the frame, but a frame cut short by a frame start is not told apart from a
   complete one.
 * Changes that show at no pin. The survivors of the mutant check are listed
   in section 6.1.
-* Clock periods far from the signed-off ones. Run ``reset_min`` fails at
-  ``+period_ns`` 0.5 and 0.6 for seeds 1 to 6, and passes from 0.7 to 1.0.
-  The commit ahead of the ring resets is placed a fixed 8 ns before the frame
-  start rather than a number of ``clk_ring`` cycles, so at short periods the
-  ring reset of offset 1 falls more than two ``clk_ring`` cycles after the
-  commit and before the frame start. The bench then expects the new set at
-  frame 91 and the pins show the old one. Whether the design or the bench's
-  expectation is wrong in that case has not been settled. With the lead scaled
-  to 1.6 ``clk_ring`` periods the run passes at every period tried, which
-  points at the bench, but the bench is left as it is until the case is
-  understood.
 
 6.1 Mutant Survivors
 --------------------
@@ -524,31 +578,51 @@ mutants over all modules and 19 of 20 in control logic. The exact raster start
 of section 1.5 catches the mutant that starts the raster two cycles early
 after a pixel reset (number 9), and the first-round order of section 1.3
 catches the one that changes how the arbiter's credits are cleared by a core
-reset (number 13). The four survivors below change no behaviour that the
-specification defines at the ports. Run on the sign-off check's build with
-each of them selected, the ``murphi`` and ``reset_core`` runs print the same
-log, AR trace included (``+trace_axi``), as on the design.
+reset (number 13). The same four mutants survive before and after the changes
+of section 2.5.1.
+
+The four survivors below change nothing at the ports. Number 16 is equivalent
+to the design in function and in power. Numbers 18, 20 and 107 open a clock
+gate in cycles where the rule of specification section 11.6 closes it, which
+costs power and nothing else. A test for them would have to watch a gated
+clock inside the block, and the sign-off command's bench rules forbid a bench
+that reaches inside the design (its design check counts such places). They
+therefore stay as survivors.
 
 ========  ==========================================  ===========================================
 Mutant    Change                                      Why no test at the ports sees it
 ========  ==========================================  ===========================================
-16        First stage of the synchronizer that        The toggle arrives inverted but changes in
-          brings the ``READ_ERROR`` clear toggle      the same cycles. The core adopts the
-          into ``clk_core`` inverted                  synchronized level as its starting value
-                                                      out of reset (specification section 2.3)
-                                                      and acts only on a change, so every clear
-                                                      lands in the same cycle.
-18        Clock-gate enable of read port 5 stuck      The gate also opens in cycles where it
-          at 1                                        would be closed. Nothing in the
-                                                      specification depends on it, and no run
-                                                      shows a difference, so the cost is power.
-20        Term "active in the previous cycle" of      The inverted term opens the gate of port 1
-          the clock-gate enable of read port 1        while the port has been idle and drops it
-          inverted                                    for the cycle after the port goes inactive.
-                                                      The flush still reaches the port: main
-                                                      video switched off at a frame start with
-                                                      bursts in flight, and on again, gives
-                                                      exact frames (section 2.9).
-107       Frame-start term of the clock-gate enable   The gate of overlay 1 stays open. As for
-          of overlay 1 stuck at 1                     number 18, the cost is power.
+16        First stage of the synchronizer that        The second stage takes the first stage
+          brings the ``READ_ERROR`` clear toggle      inverted, so from the second ``clk_core``
+          into ``clk_core`` inverted                  edge on it holds the complement of the
+                                                      design's value. The register that holds
+                                                      the last value seen copies it in every
+                                                      cycle, in reset too, so it is inverted as
+                                                      well. A clear is the two differing, which
+                                                      happens in the same cycles as in the
+                                                      design, and both flops toggle as often.
+                                                      The two differ only in the first two
+                                                      cycles after power-up, before any reset.
+18        Clock-gate enable of read port 5 stuck      The gate of port 5 also opens while
+          at 1                                        overlay 1 is off and the port idle. With
+                                                      no request, no burst outstanding, no beat
+                                                      stored and no flush, every register of
+                                                      the port and its unpacker then reloads
+                                                      its own value, so only power changes. The
+                                                      ``workload`` run keeps overlay 1 on, so
+                                                      its power does not change.
+20        Term "active in the previous cycle" of      While main video is off the inverted term
+          the clock-gate enable of read port 1        holds the gate of port 1 open, as for
+          inverted                                    number 18. Where it is 0 for an inactive
+                                                      port, either the design's term is 0 as
+                                                      well, or it is the ``frame_start`` cycle
+                                                      in which the plane goes off (the core
+                                                      shadow changes then), whose own term
+                                                      opens the gate. The mutant only adds
+                                                      edges.
+107       Frame-start term of the clock-gate enable   The gate of overlay 1 stays open while the
+          of overlay 1 stuck at 1                     overlay is off. Its window registers then
+                                                      reload the core shadow, which changes only
+                                                      at a frame start, and its pipeline holds
+                                                      no group, so only power changes.
 ========  ==========================================  ===========================================

@@ -883,6 +883,10 @@ package bench_pkg;
   realtime pix_reset_min  = 20.2;
   realtime ring_reset_min = 20.0;
 
+  // Minimum lead of a commit: the frame start that loads it begins on this
+  // clk_pix edge after the clk_ring edge that accepts it
+  localparam int COMMIT_LEAD_PIX = 3;
+
   // Extra low time before the next rising edge of clk_ring
   realtime ring_delay  = 0;
 

@@ -58,12 +58,12 @@ package bench_tests_pkg;
       repeat (count) @(frame_started);
     endtask
 
-    // Frame start inside the design, from the one seen on the pixel bus
+    // The clk_pix edge that begins the frame start cycle inside the design.
+    // The pixel outputs register that cycle on the next edge, and the
+    // monitor samples them on the edge after, so it sees h = 0, v = 0 two
+    // edges late.
     static function automatic realtime internal_frame_time(realtime shown);
-      int delay;
-      delay = lock_latency - 3;
-      if (delay < 0) delay = 0;
-      return shown - delay * pix_period;
+      return shown - 2 * pix_period;
     endfunction
 
     // Waits for the end of a frame and checks every group of it
@@ -967,6 +967,7 @@ package bench_tests_pkg;
       bit          at_frame [$];
       realtime     offset;
       realtime     frame_start;
+      realtime     boundary;
       realtime     loaded_at;
       logic [15:0] data;
       string       row;
@@ -1003,7 +1004,9 @@ package bench_tests_pkg;
       while (pending_setup >= 0 || deciding) @(frame_started);
       program_setup(setup_b);
 
-      // Sweep from 10 ns before to 10 ns after the frame start in 0.1 ns steps
+      // The clk_ring edge that accepts the commit, one cycle after its data
+      // word, is swept from 10 ns before to 10 ns after the frame start in
+      // 0.1 ns steps.
       steps = 201;
       void'($value$plusargs("sweep_steps=%d", steps));
       loaded_at = frame_time;
@@ -1014,12 +1017,12 @@ package bench_tests_pkg;
 
         frame_start = internal_frame_time(next_frame_time());
         target_frame = frame_number + 1;
-        while (frame_start + offset < $realtime + 4 * ring_period || frame_start < loaded_at + 6 * ring_period) begin
+        while (frame_start + offset < $realtime + 5 * ring_period || frame_start < loaded_at + 6 * ring_period) begin
           frame_start += pix_period * h_total(setup_registers[frame_setup]) * v_total(setup_registers[frame_setup]);
           target_frame++;
         end
 
-        commit_at(target, frame_start + offset, accepted);
+        commit_at(target, frame_start + offset - ring_period, accepted);
         if (!accepted) begin
           fail($sformatf("sweep commit at %0.1f ns refused", offset));
           break;
@@ -1033,6 +1036,19 @@ package bench_tests_pkg;
                          offset, frame_number - target_frame));
         end
         at_frame.push_back(frame_number == target_frame);
+
+        // The frame start loads the commit when it is at least the third
+        // clk_pix edge after the accepting edge (section 6.2). A commit
+        // accepted within 1 ps of an edge may go either way.
+        boundary = frame_start - (COMMIT_LEAD_PIX - 1) * pix_period;
+        if (frame_start + offset < boundary - 0.001 && frame_number != target_frame) begin
+          fail($sformatf("commit accepted at %0.3f ns from the frame start missed it, section 6.2 gives that frame",
+                         offset));
+        end
+        if (frame_start + offset > boundary + 0.001 && frame_number == target_frame) begin
+          fail($sformatf("commit accepted at %0.3f ns from the frame start took effect there, section 6.2 gives the next",
+                         offset));
+        end
         if (frame_number == target_frame) begin
           hit(BIN_FINDING3_COMMIT_AT_FRAME);
         end else begin
@@ -1043,7 +1059,7 @@ package bench_tests_pkg;
 
       row = "";
       foreach (at_frame[index]) row = {row, at_frame[index] ? "F" : "n"};
-      $display("SWEEP commit from -10.0 ns in 0.1 ns steps, F = same frame, n = next frame:");
+      $display("SWEEP commit accepted from -10.0 ns in 0.1 ns steps, F = same frame, n = next frame:");
       for (int position = 0; position < row.len(); position += 50) begin
         $display("SWEEP %5.1f ns  %s", -10.0 + 0.1 * position,
                  row.substr(position, (position + 49 < row.len()) ? position + 49 : row.len() - 1));
@@ -1795,7 +1811,13 @@ package bench_tests_pkg;
       int          frame;
       int          offsets;
       int          tag;
+      int          ring_offset;
+      int          showing;
+      int          expected;
+      int          lead_edges;
+      bit          short_lead;
       realtime     frame_start;
+      realtime     accept_time;
       realtime     edge_time;
       realtime     lengths [3];
       realtime     starts [3];
@@ -1848,22 +1870,38 @@ package bench_tests_pkg;
         hit(BIN_REQ_RESET_CORE_MIN_FRAME_TOGGLE);
       end
 
-      // Ring reset in each clk_ring cycle after a commit that meets a frame start
+      // Ring reset in each clk_ring cycle after a commit that meets a frame
+      // start. The edge that accepts the commit falls half a clk_pix cycle
+      // inside the minimum lead of section 6.2, so the frame start must load
+      // it, or half a cycle short of it, so that the ring reset must cancel
+      // it. A design that needs a longer lead fails the first case.
       target = small_b;
-      for (int offset = 0; offset < offsets; offset++) begin
+      for (int trial = 0; trial < 2 * offsets; trial++) begin
+        ring_offset = trial / 2;
+        short_lead  = trial % 2;
+        showing     = frame_setup;
         program_setup(target);
         @(frame_started);
+        frame       = frame_number + 1;
         frame_start = internal_frame_time(next_frame_time());
-        commit_at_edge(target, frame_start - 8, tag, edge_time);
-        wait_until(edge_time + (offset + 0.5) * ring_period);
+        lead_edges  = short_lead ? COMMIT_LEAD_PIX - 1 : COMMIT_LEAD_PIX;
+        accept_time = frame_start - (lead_edges - 0.5) * pix_period;
+        commit_at_edge(target, accept_time - ring_period, tag, edge_time);
+        wait_until(edge_time + (ring_offset + 0.5) * ring_period);
         pulse_ring_reset(ring_reset_min);
         wait_ring(4);
-        wait_frames(2);
-        expect_frame(frame_number, $sformatf("ring reset %0d cycles after a commit", offset));
+        expected = short_lead ? showing : target;
+        for (int shown = frame; shown <= frame + 1; shown++) begin
+          expect_frame(shown, $sformatf("ring reset %0d cycles after a commit %s", ring_offset,
+                                        short_lead ? "short of the lead" : "at the lead"));
+          if (frame_record_setup.exists(shown) && frame_record_setup[shown] != expected) begin
+            fail($sformatf("ring reset %0d cycles after a commit %0d clk_pix edges ahead of frame %0d: %s shown, %s",
+                           ring_offset, lead_edges, shown, setup_name[frame_record_setup[shown]],
+                           $sformatf("section 6.2 gives %s", setup_name[expected])));
+          end
+        end
         hit(BIN_REQ_RESET_RING_MIN_COMMIT_TRANSFER);
-        note($sformatf("ring reset %0d cycles after the commit: %s shown", offset, setup_name[frame_setup]));
         target = (frame_setup == short_raster) ? small_b : short_raster;
-        register_file = default_registers();
       end
 
       // Pixel reset in each clk_pix cycle after a commit, the receiver in reset

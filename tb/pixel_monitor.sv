@@ -148,17 +148,11 @@ module pixel_monitor (
       return;
     end
 
-    // A ring reset cut the commit short: it may still load at the frame
-    // after the one it missed, and never later.
+    // A ring reset cancels a commit that clk_pix has not loaded when it sees
+    // the ring in reset (section 6.2). Until the reset has surely arrived
+    // there, the commit may still load.
     if (pending_cancel >= 0 && now > pending_cancel + pending_window) begin
-      if (pending_missed) begin
-        other_setup = frame_setup;
-        start_frame(frame_setup);
-        other_setup = pending_setup;
-        deciding    = 1;
-      end else begin
-        start_frame(frame_setup);
-      end
+      start_frame(frame_setup);
       pending_setup  = -1;
       pending_missed = 0;
       pending_cancel = -1;
@@ -167,7 +161,7 @@ module pixel_monitor (
 
     if (now < pending_time) begin
       start_frame(frame_setup);
-    end else if (now > pending_time + pending_window || pending_missed) begin
+    end else if (pending_cancel < 0 && (now > pending_time + pending_window || pending_missed)) begin
       start_frame(pending_setup);
       pending_setup  = -1;
       pending_missed = 0;
