@@ -766,6 +766,20 @@ Burst-buffer macros (6)    -60 ps    The macro's 50 ps input hold after the R fa
                                      and the read path into the unpackers
 =========================  ========  =================================================
 
+On the routed layout the read paths out of both groups keep over 200 ps of
+setup at SS without an offset, while the macros' input hold at FF misses by up
+to 16 ps without one. The routed schedule therefore keeps both offsets for the
+input hold alone, as listed below.
+
+=========================  ====================  ==================================================
+Group                      Offset (SS / FF)      Reason
+=========================  ====================  ==================================================
+Line-buffer macros (12)    -60 ps / -36 ps       The macro's 50 ps input hold on the write word and
+                                                 address at FF
+Burst-buffer macros (6)    -60 ps / -47 ps       The macro's 50 ps input hold after the R fan-out
+                                                 and on the read pointer at FF
+=========================  ====================  ==================================================
+
 The macro views are typical only, so their delays are derated by 10%: the
 clock-to-output is 240 ps late at SS and 196 ps early at FF. An offset built
 from buffers shrinks at FF (about -36 ps for -60 ps at SS), so offsets are

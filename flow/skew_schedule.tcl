@@ -14,10 +14,13 @@
 # macro clock at FF only widens the macros' input hold margin, since their
 # 196 ps clock-to-output covers hold on the paths out.
 
+# The read paths out of both groups keep over 200 ps of setup at SS without
+# an offset on the routed layout, so neither group is kept for them.
+
 # group          clock     members                    slow    fast   reason
 set skew_schedule {
     {line_buffers   clk_core  {master fakeram_256x128}   -60.0  -36.0
-        "Read path through the bank mux into tap selection, and the macro's 50 ps input hold"}
+        "The macro's 50 ps input hold on the write word and address at FF"}
     {burst_buffers  clk_core  {master fakeram7_64x256}   -60.0  -47.0
-        "The macro's 50 ps input hold after the R fan-out, and the read path into the unpackers"}
+        "The macro's 50 ps input hold after the R fan-out and on the read pointer at FF"}
 }
