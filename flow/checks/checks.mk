@@ -100,6 +100,30 @@ $(CHECK_SLEW_TARGETS): check-clock-slew-%:
 	  CHECK_SPEF=$(CHECK_SPEF) CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl)
 
 # ------------------------------------------------------------------------------
+# Worst paths for the run record
+# ------------------------------------------------------------------------------
+
+# Setup of each functional clock at SS, hold at FF in each mode, and the paths
+# that the skew schedule is for, with and without its offsets
+PATHS_TARGETS := timing-paths-func-slow timing-paths-func-fast timing-paths-scan-fast
+
+.PHONY: timing-paths $(PATHS_TARGETS)
+
+timing-paths: $(PATHS_TARGETS)
+
+$(PATHS_TARGETS): timing-paths-%:
+	@mkdir -p $(CHECK_DIR)/logs
+	rm -f $(CHECK_DIR)/timing_paths_$*.txt
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_DEF) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	  CHECK_CORNER=$(word 2,$(subst -, ,$*)) CHECK_LIBS="$(CHECK_LIBS_$(word 2,$(subst -, ,$*)))" \
+	  CHECK_SDC=$(CHECK_SDC_$(word 1,$(subst -, ,$*))) CHECK_SPEF=$(CHECK_SPEF) CHECK_RC=$(CHECK_PLATFORM)/setRC.tcl \
+	  SKEW_SCHEDULE=$(SKEW_SCHEDULE) PATHS_REPORT=$(CHECK_DIR)/timing_paths_$*.txt \
+	  $(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) flow/checks/timing_paths.tcl \
+	  > $(CHECK_DIR)/logs/timing_paths_$*.log 2>&1 || { tail -n 20 $(CHECK_DIR)/logs/timing_paths_$*.log; exit 1; }
+	@grep -q '^timing_paths: ' $(CHECK_DIR)/logs/timing_paths_$*.log || { echo "timing-paths-$*: no report"; exit 1; }
+	@cat $(CHECK_DIR)/timing_paths_$*.txt
+
+# ------------------------------------------------------------------------------
 # All own checks against the pending list
 # ------------------------------------------------------------------------------
 
