@@ -188,6 +188,9 @@ Run                                   Serves
 ``+test=registers``                   section 8
 ====================================  ==========================================
 
+A second bench, ``clock_gate_tb``, has one run (``+seed=1``). It serves
+specification section 11.6 and is described in section 6.2.
+
 2.1 workload
 ------------
 
@@ -562,32 +565,47 @@ The following is not checked by the bench.
   specification section 6.2. ``reset_ring`` only checks that the next commit
   is accepted and shown.
 * The clock-gating rule of specification section 11.6, which shows at no pin.
-  The bench does not reach inside the design, so an open gate is not seen
-  (section 6.1).
+  The bench does not reach inside the design. The second bench of section 6.2
+  checks the rule, but it does not count at a release.
 * The number of bursts of each frame. Each address is checked for its place in
   the frame, but a frame cut short by a frame start is not told apart from a
   complete one.
 * Changes that show at no pin. The survivors of the mutant check are listed
   in section 6.1.
+* A random start state of the RTL. With every register and memory filled at
+  random before reset (``+verilator+rand+reset+1``), the unpacker's assertion
+  at ``rtl/unpacker.sv`` line 229 fires at 1 ns, before reset has acted, in
+  both benches. The sign-off gate-level runs start from random states on the
+  netlists, which carry no assertions, and pass. The RTL runs start from
+  zeros.
 
 6.1 Mutant Survivors
 --------------------
 
-With the runs above, the sign-off mutant check (default draw) catches 27 of 30
-mutants over all modules and 19 of 20 in control logic. The exact raster start
-of section 1.5 catches the mutant that starts the raster two cycles early
-after a pixel reset (number 9), and the first-round order of section 1.3
-catches the one that changes how the arbiter's credits are cleared by a core
-reset (number 13). The same four mutants survive before and after the changes
-of section 2.5.1.
+The sign-off mutant check (default draw) was run with both benches as
+``signoff run signoff/orizaba_vmf.toml --only design,bench,coverage,mutants``,
+with its output in ``build/gates/function``. The same run also reports the
+figure of the main bench alone, which is the one that binds at a release. The
+table below gives both.
 
-The four survivors below change nothing at the ports. Number 16 is equivalent
-to the design in function and in power. Numbers 18, 20 and 107 open a clock
-gate in cycles where the rule of specification section 11.6 closes it, which
-costs power and nothing else. A test for them would have to watch a gated
-clock inside the block, and the sign-off command's bench rules forbid a bench
-that reaches inside the design (its design check counts such places). They
-therefore stay as survivors.
+==============================  ================  ================  ==========
+Benches                         All modules       Control logic     Bars
+==============================  ================  ================  ==========
+Main bench alone (release)      27 of 30 (90%)    19 of 20 (95%)    85%, 70%
+Main and clock-gate benches     29 of 30 (96.7%)  20 of 20 (100%)   85%, 70%
+==============================  ================  ================  ==========
+
+The exact raster start of section 1.5 catches the mutant that starts the
+raster two cycles early after a pixel reset (number 9), and the first-round
+order of section 1.3 catches the one that changes how the arbiter's credits
+are cleared by a core reset (number 13). The same four mutants survive the
+main bench before and after the changes of section 2.5.1.
+
+The four mutants below change nothing at the ports, so the main bench never
+sees them. Numbers 18, 20 and 107 open a clock gate in cycles where the rule
+of specification section 11.6 closes it, which costs power and nothing else.
+The clock-gate bench of section 6.2 catches all three. Number 16 is
+equivalent to the design in function and in power and survives both benches.
 
 ========  ==========================================  ===========================================
 Mutant    Change                                      Why no test at the ports sees it
@@ -626,3 +644,109 @@ Mutant    Change                                      Why no test at the ports s
                                                       at a frame start, and its pipeline holds
                                                       no group, so only power changes.
 ========  ==========================================  ===========================================
+
+6.2 Clock-Gate Bench
+--------------------
+
+The bench ``clock_gate_tb`` (``tests/clock_gate_tb.sv``) checks the gated
+clocks of specification section 11.6. It reuses the clocks, fabric model,
+ring master, pixel monitor, scoreboard and test sequences of ``tb/``, and
+instantiates the block once as ``dut`` with ``scan_en`` held at 0. It is
+listed as an ``[[extra_bench]]`` in ``signoff/orizaba_vmf.toml``.
+
+The bench reaches inside the design. A probe module is bound to every
+instance of the kit's clock gate cell and counts the rising edges of its
+gated clock. Each probe finds its unit (read port 0 to 5, main zoom, PIP
+scaler, overlay 0 or 1) in its own instance path. Hierarchical names of the
+gated clock nets are not used, because the mutant check simulates a flattened
+netlist in which those nets are renamed, while the cell instances keep their
+names. No other signal inside the design is read.
+
+The run brings up the ``traffic`` setup of section 3 with all planes on and
+then shows, for at least two frames each, main video off, overlay 1 off, PIP
+and overlay 0 off, every plane off and all planes on again. Every frame is
+compared with the expected picture. Last, with PIP and overlay 0 off, a core
+reset 10 ``clk_core`` cycles longer than its minimum is applied. The run lasts
+11.6 us of simulated time (13,623 ``clk_core`` cycles), 0.1 s of wall time,
+and its watchdog ends it after 60 us.
+
+Each ``clk_core`` cycle is judged 16 cycles after it ends, when the bench
+knows the frame start that the pixel bus shows two ``clk_pix`` edges late. A
+gate is open in a cycle when its gated clock rises at the end of that cycle.
+The frame start window is the span from one ``clk_core`` period before the
+pixel domain's frame start edge to 24 ``clk_core`` periods after it, which
+holds the core's ``frame_start`` cycle, the flush of an idle port and the
+drain of a plane pipeline. The enables are those of the set that the frame
+shows, since both domains load it at the same frame start. The table below
+gives the rule applied to each cycle.
+
+=============================================  ============================================
+Cycle                                          Expected gated clock
+=============================================  ============================================
+``rst_core_n`` low at four edges in a row      rises, every unit
+Frame start window                             rises at least once in the window, every
+                                               unit
+Plane enabled                                  rises
+Plane off, main zoom, PIP scaler or overlay    does not rise
+Plane off, read port idle at the pins          does not rise
+=============================================  ============================================
+
+A cycle is taken to be in a core reset when ``rst_core_n`` was low at the
+``clk_core`` edge that starts it and at the three edges before, because the
+internal reset asserts two or three cycles after the pin falls. A read port
+is idle at the pins in a cycle when it has no AR or R transfer
+and no burst outstanding at the fabric model from 12 cycles before that
+cycle to 4 cycles after it. The 12 cycles cover the R input register, the
+skid, the write stage and the flush, and the 4 cycles the path from a grant
+to the AR pins. Cycles of a port that is not idle, cycles of a core reset
+outside the rule above, and every cycle after a core reset are not judged.
+A plane that is not enabled is always ready and is issued no group
+(specification section 11.3), so the bench reads "a group in its pipeline"
+as a group of an enabled plane, and expects a disabled plane's gate to be
+closed after the frame start window.
+
+The run prints one ``GATE`` line per unit. It fails on every wrong cycle, and
+also when a unit has no gate cell, fewer than 200 cycles judged open or
+closed, or fewer than four frame start windows. Without a mutant every unit
+had 7,576 or 7,577 cycles judged open, 4,203 or 4,204 judged closed and 17
+frame start windows, with no wrong cycle, on the RTL and on the netlist of
+the mutant check alike.
+
+The bench was seen to fail on mutant 18 with the mutant check's own command
+(``mutants/runs/18.log.cmd`` of ``build/gates/function``), which ended with
+exit code 1 and these lines:
+
+.. code-block:: text
+
+   BENCH FAIL at 4199.284 ns: read port 5: gated clock toggled in the cycle from 4184.392 ns (plane off, port idle), section 11.6 has the gate closed
+   GATE read port 5  gates 1  open   5660  closed      0  frame starts  13  wrong 3436
+
+Mutants 20 and 107 failed in the same way on read port 1 and overlay 1, and
+in each case every other unit stayed correct.
+
+The sign-off command runs this bench in the coverage and mutant checks only.
+Its bench check runs the twelve runs of section 2, and the design check's
+bench items (runs, parameters, places inside the design, DPI, file writes)
+read only the files of the main bench, so no item covers this bench. The
+gate-level check (``--only gatesim``, output in ``build/gates/gatesim``,
+684 s) ran the twelve runs of section 2 on the synthesized and the final
+netlist and passed all 24 items, but did not run this bench. Its probes have
+therefore not been seen on a synthesized netlist. At a release an extra
+bench does not count, and the mutant figure of a release run is that of the
+main bench alone (section 6.1).
+
+The bench does not check the following.
+
+* The exact ``frame_start`` cycle, and the cycles of the frame start window
+  other than by their count of edges. The pins do not show the cycle in
+  which the core takes a frame start. In the design an idle, inactive port
+  also flushes for one cycle after every frame start, which falls inside
+  the window and is not judged. Specification section 3.6 names only active
+  or busy ports as flushing.
+* The terms "flushing", "a burst outstanding" and "a beat stored" one by one.
+  They are inferred from the AR and R transfers at the pins, and a port with
+  traffic is not judged.
+* Scan mode, in which every gate passes the clock. ``scan_en`` is held at 0.
+* Clock gate cells whose instance path names no unit, such as copies made
+  by the clock tree in a final netlist. They are listed by the run and not
+  judged.

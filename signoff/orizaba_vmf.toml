@@ -72,6 +72,15 @@ load_ff = 5.0
 patch = "tests/faults/lane_stall.patch"
 fails = "bench"
 
+# Gated clocks of specification section 11.6, watched on the clock gate
+# cells. It reaches inside the design, and an extra bench never counts at a
+# release.
+[[extra_bench]]
+top = "clock_gate_tb"
+files = ["tb/bench_pkg.sv", "tb/axi_memory.sv", "tb/ring_master.sv", "tb/pixel_monitor.sv",
+         "tb/scoreboard.sv", "tb/bench_tests.sv", "tests/clock_gate_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The AR fields that AXI4 lets the block hold constant
 [[allow]]
 what = "constant_output"
