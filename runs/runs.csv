@@ -21,3 +21,8 @@ signoff_clean_clone,2026-12-25,21e9484,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"m
 equiv_routed,2026-12-25,98bc10a,equivalence,3,,,,,,,,"routed netlist proved equal to the RTL through the synthesized one, 47 s; self-test found the planted gate change in 56 s"
 signoff_open,2026-12-25,a361b58,sign-off,3,85334,14896.7,14.6,,2.7,6,0,"whole run in the working tree, locked copies compared: SIGNOFF OPEN, 29 pass, throughput goal open, record 17 of 17, 24 min"
 ci_clean_clone,2026-12-25,596f5a7,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME: passes in 16 min 15 s, flow through routing, routed gate, early sign-off, scan shift and equivalence of the final netlist"
+eco_routed,2026-12-25,44c971a,ECO,3,,,6.2,0.0,10.1,,0,"routed database, four scenes (func and scan at SS and FF) on the flow's extraction; 6 hold buffers and 5 resized cells, 22 nets routed again, router report clean, 26 s; figures are the flow's"
+signoff_eco_slack,2026-12-25,44c971a,sign-off,3,,,14.6,,9.5,,,"checks slack and electrical on the layout after the ECO: hold +9.5 ps at FF in both modes (was +2.7), setup +14.6 ps at SS unchanged"
+signoff_eco_layout,2026-12-25,44c971a,sign-off,3,85334,14897,,,,,0,"layout, power and constraint checks on the layout after the ECO, 19 pass, 23 min; die_area_um2 64791, power 166.45 mW"
+timing_paths_eco,2026-12-25,364cfae,timing paths,3,,,7.5,,10.1,,,"make timing-paths on the layout after the ECO, flow's extraction, one corner a session; scheduled groups with and without offsets in runs/timing_paths.rst"
+own_checks_eco,2026-12-25,364cfae,own checks,3,,,,,,,,"make own-checks on the layout after the ECO: hold buffers 2.02%, SLVT 0%, clk_core insertion 346.9/212.3 ps, skew 20.5/21.5 ps, offsets -55.0/-32.8 and -58.2/-45.7 ps"

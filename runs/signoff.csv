@@ -1,16 +1,16 @@
 name,figure,value
 orizaba_vmf,bench_cycles,214759
 orizaba_vmf,bench_pixels_per_cycle,3
-orizaba_vmf,cell_area_um2,14896.7
+orizaba_vmf,cell_area_um2,14897.2
 orizaba_vmf,core_area_um2,62597.6
 orizaba_vmf,die_area_um2,64791.4
 orizaba_vmf,excepted_endpoints,4798
 orizaba_vmf,exceptions,23
-orizaba_vmf,hold_slack_ns,0.002668
+orizaba_vmf,hold_slack_ns,0.009526
 orizaba_vmf,max_delays_ns,8.2145
 orizaba_vmf,period_ns,0.851
-orizaba_vmf,power_mw,166.446
+orizaba_vmf,power_mw,166.447
 orizaba_vmf,setup_slack_ns,0.014557
 orizaba_vmf,synth_cells,85334
 orizaba_vmf,timed_endpoints,85312
-orizaba_vmf,wire_length_um,776290
+orizaba_vmf,wire_length_um,776295
