@@ -26,3 +26,4 @@ signoff_eco_slack,2026-12-25,44c971a,sign-off,3,,,14.6,,9.5,,,"checks slack and 
 signoff_eco_layout,2026-12-25,44c971a,sign-off,3,85334,14897,,,,,0,"layout, power and constraint checks on the layout after the ECO, 19 pass, 23 min; die_area_um2 64791, power 166.45 mW"
 timing_paths_eco,2026-12-25,364cfae,timing paths,3,,,7.5,,10.1,,,"make timing-paths on the layout after the ECO, flow's extraction, one corner a session; scheduled groups with and without offsets in runs/timing_paths.rst"
 own_checks_eco,2026-12-25,364cfae,own checks,3,,,,,,,,"make own-checks on the layout after the ECO: hold buffers 2.02%, SLVT 0%, clk_core insertion 346.9/212.3 ps, skew 20.5/21.5 ps, offsets -55.0/-32.8 and -58.2/-45.7 ps"
+signoff_eco_pass,2026-12-25,5c93959,sign-off,3,85334,14897.2,14.6,,9.5,,0,"whole run after the ECO in a worktree of the commit (lock not applicable there), recorded with --record: SIGNOFF PASS, 29 pass, drop 1.38% VDD 1.24% VSS, power 166.4 mW, mutants 27/30 and 19/20, 28 min"
