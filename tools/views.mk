@@ -29,8 +29,9 @@ VIEWS_RUN = $(ORFS_MAKE) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_WO
 # ------------------------------------------------------------------------------
 
 # Redone when the final database, the constraints or a script changes in
-# content, never on a date alone.
-$(VIEWS_WORK)/key: FORCE
+# content, never on a date alone. The layout is built first, so that make
+# views works from a fresh checkout.
+$(VIEWS_WORK)/key: FORCE $(FLOW_WORK)/gds.done
 	@mkdir -p $(@D)
 	@for file in $(VIEWS_SOURCE) $(FLOW_SDC) $(VIEWS_TOP_SDC) $(VIEWS_SCRIPTS) $(VIEWS_LYT) tools/views.mk; do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
