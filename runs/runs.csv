@@ -27,3 +27,5 @@ signoff_eco_layout,2026-12-25,44c971a,sign-off,3,85334,14897,,,,,0,"layout, powe
 timing_paths_eco,2026-12-25,364cfae,timing paths,3,,,7.5,,10.1,,,"make timing-paths on the layout after the ECO, flow's extraction, one corner a session; scheduled groups with and without offsets in runs/timing_paths.rst"
 own_checks_eco,2026-12-25,364cfae,own checks,3,,,,,,,,"make own-checks on the layout after the ECO: hold buffers 2.02%, SLVT 0%, clk_core insertion 346.9/212.3 ps, skew 20.5/21.5 ps, offsets -55.0/-32.8 and -58.2/-45.7 ps"
 signoff_eco_pass,2026-12-25,5c93959,sign-off,3,85334,14897.2,14.6,,9.5,,0,"whole run after the ECO in a worktree of the commit (lock not applicable there), recorded with --record: SIGNOFF PASS, 29 pass, drop 1.38% VDD 1.24% VSS, power 166.4 mW, mutants 27/30 and 19/20, 28 min"
+ci_clean_clone_views,2026-12-25,f7eb796,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME failed after 15 min 39 s: make views ran before the GDS step had written the KLayout technology file; every check before it passed"
+ci_clean_clone_eco,2026-12-25,f7044d5,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 16 min 54 s: flow through the ECO, routed gate, early sign-off, scan shift, equivalence, views with read-back and the rebuilt check"
