@@ -29,3 +29,5 @@ own_checks_eco,2026-12-25,364cfae,own checks,3,,,,,,,,"make own-checks on the la
 signoff_eco_pass,2026-12-25,5c93959,sign-off,3,85334,14897.2,14.6,,9.5,,0,"whole run after the ECO in a worktree of the commit (lock not applicable there), recorded with --record: SIGNOFF PASS, 29 pass, drop 1.38% VDD 1.24% VSS, power 166.4 mW, mutants 27/30 and 19/20, 28 min"
 ci_clean_clone_views,2026-12-25,f7eb796,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME failed after 15 min 39 s: make views ran before the GDS step had written the KLayout technology file; every check before it passed"
 ci_clean_clone_eco,2026-12-25,f7044d5,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 16 min 54 s: flow through the ECO, routed gate, early sign-off, scan shift, equivalence, views with read-back and the rebuilt check"
+signoff_clean_clone_eco,2026-12-25,f7044d5,sign-off,3,85334,14897.2,14.6,,9.5,,0,"make signoff from a fresh clone with an empty HOME: SIGNOFF PASS, 30 pass (lock not applicable in the clone), record 17 of 17; routed gate, own checks, scan shift and routed equivalence pass; 37 min"
+release_1.0,2026-12-25,f426f5a,release,3,85334,14897.2,14.6,,9.5,,0,"signoff --release in the working tree on the layout and views of the clean clone of f7044d5, locked copies compared: SIGNOFF PASS, 31 pass, nothing pending, mutants by the main bench 27/30 and 19/20; 23 min"
