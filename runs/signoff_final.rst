@@ -20,7 +20,12 @@ chains, 19,697 flops) and the equivalence of the routed netlist with the
 RTL (equivalent). It took 37 minutes. The clone has no copy of the locked
 limits beside it, so ``lock`` was not applicable there. Every figure equals
 the run recorded in ``runs/signoff.csv``, and ``record`` passed on all 17.
-The verdict line was the one below.
+The clone followed the README as a new user would. The one step found
+missing was in CI's first fresh clone (commit f7eb796), where ``make views``
+ran before the GDS step had written the technology file that the GDS merge
+reads. The views now build the layout first, and the next fresh clone passed
+CI in 17 minutes (run ``ci_clean_clone_eco``). The verdict line of
+``make signoff`` was the one below.
 
 ::
 

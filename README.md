@@ -13,20 +13,24 @@ sixteen scan chains.
 
 ## Release
 
-The block is signed off: the whole sign-off of the layout after the ECO stage
-ends SIGNOFF PASS in both modes at both corners with nothing pending (run
-`signoff_eco_pass` at commit 5c93959, figures recorded in
-`runs/signoff.csv`). Chip integration takes it from this repository with the
-integration notes (`doc/integration.rst`) and the views of `make views`.
+Release 1.0 is commit f426f5a. Its layout was rebuilt from a clean checkout
+of commit f7044d5 by `make signoff` (SIGNOFF PASS, 30 checks), and the
+sign-off's release run on that layout and its views, with the locked limits
+compared and nothing pending, ended `SIGNOFF PASS orizaba_vmf: 31 passed`
+(run `release_1.0`, `runs/signoff_final.rst`). Chip integration takes the
+block from this repository with the integration notes
+(`doc/integration.rst`) and the views of `make views`.
 
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
-Sign-off figures come from run `signoff_eco_pass` (commit 5c93959), the own
-checks from `make own-checks` on the same layout (run `own_checks_eco`,
-commit 364cfae), and the skew schedule from `make skew-schedule-table`
-(commit 3e52835). Run records are in `runs/`, and `runs/runs.csv` lists every
-run with its commit.
+Sign-off figures come from the release run `release_1.0` (commit f426f5a,
+layout of the clean checkout of f7044d5), whose figures equal those recorded
+in `runs/signoff.csv` (run `signoff_eco_pass`, commit 5c93959). The own
+checks come from `make own-checks` on the same layout (runs `own_checks_eco`,
+commit 364cfae, and `signoff_clean_clone_eco`), and the skew schedule from
+`make skew-schedule-table` (commit 3e52835). Run records are in `runs/`, and
+`runs/runs.csv` lists every run with its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,12 +53,13 @@ run with its commit.
 | Router violations | 0 | 0 after the ECO, and clean in sign-off's `routing` and `drc` | `runs/eco.rst` |
 | Power, workload at 1.175 GHz, TT | none | 166.4 mW | sign-off `power` |
 | Line and branch coverage | at least 90% | 100% / 100% | sign-off `coverage` |
-| Mutants caught, main bench | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
-| Mutants caught, with the clock-gate bench | as above | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants caught, main bench (release) | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants`, release run |
+| Mutants caught, with the clock-gate bench | as above | 29 of 30, 20 of 20 | sign-off `mutants`, `make signoff` |
 | Gate-level simulation | every run | 24 of 24 | sign-off `gatesim` |
 | Scan shift, final netlist | every chain | 16 of 16 chains, 19,697 flops | `make scan-shift-final` |
-| Equivalence, routed netlist to RTL | proved | equivalent | `make equiv-final` |
-| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `runs/signoff_final.rst` |
+| Equivalence, routed netlist to RTL | proved | equivalent | `make equiv-final` in `make signoff` |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout | `runs/signoff_final.rst` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 checks | `runs/signoff_final.rst` |
 
 The schedule's offsets are stated for the macros' input hold. On the routed
 layout both groups pay for it, and the read paths that the first schedule
