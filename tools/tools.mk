@@ -75,10 +75,12 @@ synth-settings:
 
 $(SYNTH_DIR)/settings.txt: synth-settings
 
-# Under the top Makefile the inputs count by content, else by date.
+# Under the top Makefile the inputs count by content, else by date. A
+# synthesis of other RTL (the ECO's) names a stamp of its own.
+SYNTH_STAMP ?= synth
 ifdef content_stamp
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl))
-SYNTH_INPUTS := $(call stamp,synth)
+$(eval $(call content_stamp,$(SYNTH_STAMP),$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl))
+SYNTH_INPUTS := $(call stamp,$(SYNTH_STAMP))
 else
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 endif

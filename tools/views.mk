@@ -16,7 +16,8 @@ VIEWS_GDS     := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
                  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 
 # Views committed under views/ and compared by sign-off's rebuilt check
-VIEWS_COMMITTED := orizaba_vmf.lef orizaba_vmf_func_ss.lib orizaba_vmf_func_ff.lib
+VIEWS_COMMITTED     := orizaba_vmf.lef orizaba_vmf_func_ss.lib orizaba_vmf_func_ff.lib
+VIEWS_COMMITTED_DIR ?= views
 
 # One laypnr session through the stock flow's environment, which names each
 # corner's libraries and the extraction rules.
@@ -122,7 +123,8 @@ $(VIEWS_DIR)/views.done: $(VIEWS_WORK)/key
 
 # Copies the built LEF and Liberty into views/ after a new layout.
 views-update: views
-	cd $(VIEWS_DIR) && cp $(VIEWS_COMMITTED) $(CURDIR)/views/
+	mkdir -p $(VIEWS_COMMITTED_DIR)
+	cd $(VIEWS_DIR) && cp $(VIEWS_COMMITTED) $(CURDIR)/$(VIEWS_COMMITTED_DIR)/
 
 # ------------------------------------------------------------------------------
 # Read-back and port slack
