@@ -56,6 +56,10 @@ scan_out               out    16     scan       .              2.0 ns (scan)
 
 The constant AR fields hold their values in reset as well as after it.
 
+The ports, pin positions and budgets are those of release 1.0. Release 1.1
+adds the display mute of engineering change order 1 (specification sections
+1.2 and 7.4) as a functional ECO and changes none of them.
+
 2. AXI4 Read Manager
 ====================
 
@@ -94,6 +98,10 @@ format of specification section 4, with ``pix_de``, ``pix_hs`` and ``pix_vs``
 as in specification section 7.2. All four outputs leave registers in clk_pix.
 ``pix_data`` is 0 whenever ``pix_de`` is 0. After ``rst_pix_n`` the first
 cycle is a frame start, and the first line is a vertical front porch line.
+
+While ``CTRL.MUTE`` is in effect (release 1.1, specification section 7.4),
+every cycle with ``pix_de`` at 1 carries the border colour group instead of the
+picture. ``pix_de``, ``pix_hs`` and ``pix_vs`` are the same as without mute.
 
 4. Resets
 =========
@@ -145,4 +153,9 @@ Counter read and counter update             The update replaces the ring copy in
                                             (specification section 8.2).
 Frame start while the compositor is still   The rest of the old frame is dropped, and the
 on the previous frame                       read ports flush.
+Commit of ``CTRL.MUTE`` and other fields    All take effect at the same frame start.
+Ring reset after a commit of                The commit is cancelled and the mute never takes
+``CTRL.MUTE`` = 1 not yet loaded            effect. A mute already loaded stays in effect.
+Underflow while muted                       The FIFO is read and aligned, and
+                                            ``STATUS.UNDERFLOW`` set, as without mute.
 ==========================================  ================================================

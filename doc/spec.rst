@@ -66,6 +66,21 @@ wrappers ``sram_64x256``, ``sram_256x128``, ``clock_gate``, ``sync_cell`` and
 ``reset_sync``. Only the wrappers name kit cells or macros. The package
 ``orizaba_pkg`` holds the configuration record and the register addresses.
 
+1.2 Releases
+------------
+
+The releases of the block are listed in the following table.
+
+=======  ======================================================================
+Release  Change
+=======  ======================================================================
+1.0      First release, signed off. ``CTRL`` bit 6 is unused and reads 0.
+1.1      Engineering change order 1, display mute. ``CTRL.MUTE`` (bit 6) shows
+         border colour on every active cycle while the raster keeps running
+         (section 7.4). It is a functional ECO on the signed-off layout of
+         release 1.0, with no change to ports, pins or timing models.
+=======  ======================================================================
+
 2. Clocks, Resets and Modes
 ===========================
 
@@ -448,6 +463,11 @@ new frame in cycle E+3 at the earliest. In all, on receiving it the core:
 A frame start that arrives while the compositor is still on the previous frame
 abandons the rest of that frame.
 
+The loaded ``CTRL.MUTE`` (section 7.4) is held in the timing generator apart
+from the pixel shadow that the core copies, so the core never sees it. A muted
+frame is fetched and composited like any other, and its performance counters
+are the same.
+
 6.2 Commit
 ----------
 
@@ -461,7 +481,9 @@ At its next frame start, the timing generator sees the changed generation,
 loads the pixel shadow from the committed set, and returns the generation it
 loaded to clk_ring as a level. The core loads its own shadow from the pixel
 shadow at the same frame start, so both domains change on the same frame, and
-a frame in flight is never reformatted.
+a frame in flight is never reformatted. ``CTRL.MUTE`` is copied by the commit
+and loaded at that frame start with the rest of the committed set, so it takes
+effect in the same frame as every other field of its commit.
 
 ``COMMIT.PENDING`` reads 1 from the commit until clk_ring sees the loaded
 generation, and also while the pixel domain is in reset. A write of 1 to
@@ -493,6 +515,11 @@ commit made at the minimum lead takes effect whatever ring reset follows it. A
 commit made after a ring reset needs no longer lead. Its data word is sampled
 on the fourth clk_ring edge after the pin rises at the earliest, when the
 pixel domain no longer ignores the ring.
+
+Because a ring reset cancels a commit that is not loaded, a ``MUTE`` of 1
+committed but not loaded never takes effect. A ``MUTE`` already loaded stays in
+effect through the ring reset, which leaves the pixel shadow as it is, until a
+later commit loads ``MUTE`` = 0.
 
 After a pixel reset, the first frame start loads the committed set whatever
 the generation. It comes eight clk_pix cycles after the reset ends, so that
@@ -553,7 +580,8 @@ k = v - (VF + VS + VB). ``pix_de`` is 1 in active positions of active lines,
 ``pix_hs`` is asserted for h in the sync range, and ``pix_vs`` is asserted on
 every cycle of the vertical sync lines. ``CTRL.HS_POL`` and ``CTRL.VS_POL``
 give the asserted level (1 is active high). ``pix_data`` carries the group
-during ``pix_de`` and 0 otherwise. The frame start is the cycle h = 0, v = 0.
+during ``pix_de`` (border colour while muted, section 7.4) and 0 otherwise.
+The frame start is the cycle h = 0, v = 0.
 
 The raster needs HS, VS, HA and VA of at least 1, HF + HS + HB of at least 8
 and VF + VS + VB of at least 1. The defaults are the 8K60 timing: HA = 1920,
@@ -576,6 +604,30 @@ active cycle of the line, the rest of that line is border colour and
 ``STATUS.UNDERFLOW`` is set. The groups of the broken line are discarded, and
 the next line is displayed normally if its mark is at the head in time. One
 underflow therefore never shifts later pixels.
+
+7.4 Display mute
+----------------
+
+Release 1.1 adds a display mute, so that the display engine's transmitter can
+show a flat picture during a mode change or a content-protection handover
+while the raster keeps running. From the frame start that loads a committed
+``CTRL.MUTE`` of 1 until the frame start that loads a committed ``MUTE`` of 0,
+every active cycle carries the border colour group on ``pix_data``. This is the
+same 80-bit group as a border cycle, from the border registers loaded for that
+frame. ``pix_data`` is 0 outside active cycles, and ``pix_de``, ``pix_hs`` and
+``pix_vs`` are the same as without mute.
+
+The mute acts on the pixel output register alone. While muted, the FIFO is
+read, aligned and drained as in section 7.3, and an underflow sets
+``STATUS.UNDERFLOW`` as without mute, although the picture does not show it.
+The first unmuted frame therefore shows the pixels it would have shown had the
+mute never been set.
+
+A pixel reset clears the loaded ``MUTE``, and the first frame start after the
+reset loads the committed ``MUTE`` with the rest of the committed set (section
+6.2). A ``MUTE`` of 1 that is still committed therefore mutes that first frame
+again. A core reset leaves the loaded ``MUTE`` unchanged. The ring reset rule
+is given in section 6.2.
 
 8. Register Ring and Register Map
 =================================
@@ -618,7 +670,7 @@ file, not the shadows.
 Address  Name                Bits    Default    Meaning
 =======  ==================  ======  =========  ====================================================
 0x00     ID                  15:0    0x4F56     block identity, read-only
-0x01     CTRL                5:0     0x0030     bits 0 to 5: MAIN_EN, PIP_EN, OV0_EN, OV1_EN, HS_POL, VS_POL
+0x01     CTRL                6:0     0x0030     bits 0 to 6: MAIN_EN, PIP_EN, OV0_EN, OV1_EN, HS_POL, VS_POL, MUTE
 0x02     COMMIT              0       0          write 1 commits, reads PENDING
 0x03     STATUS              2:0     0          bit 0 UNDERFLOW, 1 READ_ERROR, 2 COMMIT_REFUSED, write 1 clears
 0x04     H_ACTIVE            10:0    1920       active groups per line
@@ -684,6 +736,9 @@ Address  Name                Bits    Default    Meaning
 Reading ``PIX_COUNT_LO`` or ``CYCLE_COUNT_LO`` captures the upper half, and a
 following read of the ``_HI`` register returns the captured value, so a
 counter read low then high is consistent.
+
+``CTRL.MUTE`` (bit 6) is added in release 1.1 by engineering change order 1
+(section 7.4). Every write of ``CTRL`` writes it together with bits 5:0.
 
 9. Performance Counters
 =======================
@@ -886,6 +941,7 @@ frame parity               clk_pix      clk_core     held with the toggle
 pixel shadow               clk_pix      clk_core     held for the frame
 commit generation          clk_ring     clk_pix      level, two flops
 committed set              clk_ring     clk_pix      held while the commit is pending
+committed ``MUTE``         clk_ring     clk_pix      held while the commit is pending
 loaded generation          clk_pix      clk_ring     level, two flops
 underflow status           clk_pix      clk_ring     level, two flops
 read error status          clk_core     clk_ring     level, two flops
