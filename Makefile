@@ -48,6 +48,7 @@ include flow/checks/checks.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
 include flow/checks/scan.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases

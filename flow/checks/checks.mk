@@ -183,7 +183,8 @@ checks-selftest:
 # Routed layout gate for CI
 # ------------------------------------------------------------------------------
 
-CHECK_REPORTS ?= build/flow/reports/asap7/orizaba_vmf/base
+CHECK_REPORTS   ?= build/flow/reports/asap7/orizaba_vmf/base
+ROUTE_GATE_DRC  ?= $(CHECK_REPORTS)/5_4_eco_drc.rpt
 
 .PHONY: route-gate route-gate-selftest
 
@@ -191,7 +192,7 @@ CHECK_REPORTS ?= build/flow/reports/asap7/orizaba_vmf/base
 # the ECO and no negative slack that signoff/pending does not list
 route-gate:
 	$(call run_check,route_gate,route_gate.tcl,)
-	python3 flow/checks/route_gate.py --drc $(CHECK_REPORTS)/5_4_eco_drc.rpt \
+	python3 flow/checks/route_gate.py --drc $(ROUTE_GATE_DRC) \
 	  --timing $(CHECK_REPORTS)/6_timing.rpt --pending $(CHECK_PENDING)
 
 # Each half of the gate must fail on its bad input
