@@ -6,12 +6,14 @@
 VIEWS_DIR     ?= build/views
 VIEWS_WORK    ?= build/views_work
 VIEWS_THREADS ?= 4
-VIEWS_SOURCE  ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_LAYOUT  ?= $(FLOW_WORK)
+VIEWS_SOURCE  ?= $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SPEF    ?= $(VIEWS_RESULTS)/6_final.spef
 
 VIEWS_SCRIPTS := flow/views/views_corner.tcl flow/views/views_arrival.tcl flow/views/views_layout.tcl
 VIEWS_TOP_SDC := constraints/top_func.sdc constraints/top_scan.sdc
-VIEWS_LYT     := $(FLOW_WORK)/objects/asap7/orizaba_vmf/base/klayout.lyt
+VIEWS_LYT     := $(VIEWS_LAYOUT)/objects/asap7/orizaba_vmf/base/klayout.lyt
 VIEWS_GDS     := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
                  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
 
@@ -32,7 +34,7 @@ VIEWS_RUN = $(ORFS_MAKE) NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(abspath $(VIEWS_WO
 # Redone when the final database, the constraints or a script changes in
 # content, never on a date alone. The layout is built first, so that make
 # views works from a fresh checkout.
-$(VIEWS_WORK)/key: FORCE $(FLOW_WORK)/gds.done
+$(VIEWS_WORK)/key: FORCE $(VIEWS_LAYOUT)/gds.done
 	@mkdir -p $(@D)
 	@for file in $(VIEWS_SOURCE) $(FLOW_SDC) $(VIEWS_TOP_SDC) $(VIEWS_SCRIPTS) $(VIEWS_LYT) tools/views.mk; do \
 	  test -f $$file || { echo "views: $$file is missing"; exit 1; }; done
@@ -107,7 +109,7 @@ $(VIEWS_DIR)/views.done: $(VIEWS_WORK)/key
 
 	@# GDS merge in KLayout. The technology's LEF paths count from the DEF's
 	@# folder, so a copy names them from the flow's results.
-	sed 's#<lef-files>#<lef-files>$(realpath $(FLOW_RESULTS))/#g' $(VIEWS_LYT) > $(VIEWS_WORK)/klayout.lyt
+	sed 's#<lef-files>#<lef-files>$(realpath $(VIEWS_RESULTS))/#g' $(VIEWS_LYT) > $(VIEWS_WORK)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orizaba_vmf \
 	  -rd in_def=$(abspath $(VIEWS_WORK))/orizaba_vmf.def -rd in_files="$(VIEWS_GDS)" -rd seal_file= \
 	  -rd out_file=$(abspath $(VIEWS_WORK))/merged.gds -rd tech_file=$(abspath $(VIEWS_WORK))/klayout.lyt \
