@@ -159,7 +159,7 @@ eco-route-gate: $(ECO_FLOW)/final.done
 # Views
 # ------------------------------------------------------------------------------
 
-ECO_VIEWS_MAKE = $(ECO_CHECK_MAKE) -o $(ECO_FLOW)/gds.done FLOW_WORK=$(ECO_FLOW) \
+ECO_VIEWS_MAKE = $(ECO_CHECK_MAKE) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_LAYOUT=$(ECO_FLOW) \
     VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/views_work VIEWS_COMMITTED_DIR=eco/views
 
 eco-views: $(ECO_FLOW)/gds.done
