@@ -130,16 +130,18 @@ skew-schedule-table:
 # Whole sign-off from a clean build, outside CI
 # ----------------------------------------------------------------------------
 
-# The command's verdict comes first. The own checks, the routed-layout gate
-# and the scan shift through the routed netlist run even when it fails.
+# Release 1.0 first, then the display mute ECO on its layout. Each
+# configuration's verdict comes first, and the own checks, the routed-layout
+# gate, the scan shift and the routed equivalence run even when it fails.
 .PHONY: signoff release
-signoff: gds views
+signoff: gds views eco-gds eco-views eco-synth
 	status=0; \
 	  signoff run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
 	  $(MAKE) --no-print-directory route-gate || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  exit $$status
 
 # The release bars: nothing may be open
@@ -161,7 +163,9 @@ rebuilt: views
 .PHONY: ci
 ci: model-test signoff-function place early check_floorplan check_floorplan_bad \
     final route-gate route-gate-selftest early-final scan-shift-final scan-shift-selftest \
-    equiv-final equiv-final-selftest views views-check views-check-selftest rebuilt
+    equiv-final equiv-final-selftest views views-check views-check-selftest rebuilt \
+    eco-model-test eco-function eco-mute-on-release eco-final eco-route-gate eco-equiv \
+    eco-scan-shift eco-early
 
 .PHONY: clean
 clean:
