@@ -206,10 +206,13 @@ eco-mute-on-release: eco-src
 	  echo "eco-mute-on-release: PASS, the patched RTL passes the same run"
 
 # The command's verdict first; the own checks, the gate, the scan shift and
-# the equivalence run even when it fails.
+# the equivalence run even when it fails. ECO_SIGNOFF_FLAGS=--record renews
+# the ECO's rows of runs/signoff.csv.
+ECO_SIGNOFF_FLAGS ?=
+
 eco-signoff: eco-gds eco-views eco-synth
 	status=0; \
-	  signoff run $(ECO_CONFIG) --out $(ECO_DIR)/signoff_full || status=1; \
+	  signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff_full || status=1; \
 	  $(MAKE) --no-print-directory eco-route-gate || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco-scan-shift || status=1; \

@@ -135,7 +135,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_remap -ski
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_size_down -verbose
 unset_dont_touch $release_cells
 
-# New buffers and resized ECO cells go to filler sites near their pins.
+# New buffers and resized ECO cells go to the filler sites nearest to where
+# repair put them, since repair places a buffer along the wire it splits.
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -145,11 +146,14 @@ foreach inst [$block getInsts] {
     if {[dict exists $masters $name] && ![dict exists $added_cells $name]} {
         error "eco: $name of release 1.0 was resized"
     }
+    set box [$inst getBBox]
+    lappend moved [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     $inst setPlacementStatus NONE
-    lappend moved $inst
 }
 eco_index_rows
-eco_place_all $moved
+foreach entry $moved {
+    eco_place_near {*}$entry
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -174,8 +178,11 @@ extract_and_read $spef_file
 set after [timing_table "After the repair, [llength $moved] cells added or resized, [llength $changed] nets routed again" \
                $setup_margin $hold_margin]
 puts $after
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
 set report [open $report_file a]
 puts $report $after
+puts $report "Slew and capacitance violators:"
+puts $report [expr {[string trim $electrical] eq "" ? "  none" : $electrical}]
 close $report
 
 write_db $::env(RESULTS_DIR)/5_route.odb
