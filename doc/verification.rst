@@ -750,3 +750,121 @@ The bench does not check the following.
 * Clock gate cells whose instance path names no unit, such as copies made
   by the clock tree in a final netlist. They are listed by the run and not
   judged.
+
+7. Engineering Change Order 1, Display Mute
+===========================================
+
+Release 1.1 adds ``CTRL.MUTE`` (specification section 7.4) as a functional
+ECO on the layout of release 1.0. The RTL, the testbench and the reference
+model of release 1.0 stay as they are, and the change is a patch
+(``eco/mute.patch``) that make applies to a copy of them in ``build/eco/src``.
+The ECO's sign-off configuration runs the patched bench on the patched RTL and
+on the ECO's netlists.
+
+7.1 Bench Changes
+-----------------
+
+The sign-off command allows twelve runs, and the bench of release 1.0 already
+has twelve. ``+test=`` therefore takes a list of tests, run in order in one
+simulation, and the entry ``+test=reset_ring`` becomes
+``+test=reset_ring,mute``. Before each test after the first, the fabric and
+scoreboard settings return to their start values, so every test of release
+1.0 runs unchanged. The register table gives ``CTRL`` the mask 0x7F, which the
+``registers`` run checks. A set with ``MUTE`` at 1 expects its border group
+for every group of a frame, so the monitor and scoreboard judge every active
+cycle of a muted frame against it, while the raster and ``pix_de`` are judged
+against the set's timing as before and blanking data must be 0.
+
+7.2 mute
+--------
+
+The test uses the ``traffic`` raster with every plane enabled. Each case below
+is checked frame by frame, with every group compared.
+
+==========================================  ====================================================
+Case                                        Checked
+==========================================  ====================================================
+Read-back                                   ``CTRL`` written 0x0040 reads 0x0040, 0xFFFF reads
+                                            0x007F, 0x003F clears bit 6, 0x0030 after a ring reset
+Mute set and cleared in traffic             the commit lands at a random point of active lines
+                                            0 to 2 and loads at the next frame start; muted frames
+                                            are border colour throughout, the first frame after
+                                            the unmute is the exact picture, ``UNDERFLOW`` stays 0,
+                                            ``PIX_COUNT`` is the full frame and ``FRAME_COUNT``
+                                            steps by one
+Mute with other ``CTRL`` changes            plane enables, sync polarity and border colours change
+                                            in the same commit, in both directions, and while
+                                            muted; all take effect at the same frame start
+Refused commit                              a commit of ``MUTE`` while one is pending is refused,
+                                            copies nothing and sets ``COMMIT_REFUSED``
+Underflow while muted                       a late frame (``ARREADY`` held for 600 core cycles)
+                                            first breaks lines unmuted, then, muted, sets
+                                            ``UNDERFLOW`` and still shows border; the unmute is
+                                            committed during the late frame and the next frame
+                                            is exact
+Core and pixel resets while muted           a core reset keeps the mute; after a pixel reset the
+                                            raster restarts muted from the committed set
+Ring reset with a mute pending              ``MUTE`` = 1 committed, then a ring reset: ``PENDING``
+                                            falls and the mute never shows
+Ring reset at the commit lead               commits half a ``clk_pix`` cycle inside and half a
+                                            cycle short of the three-edge lead, with a ring reset
+                                            0 or 1 ``clk_ring`` cycles later: inside the lead
+                                            mutes, short of it does not
+Ring reset while muted                      the mute stays until a commit of ``MUTE`` = 0 loads
+==========================================  ====================================================
+
+7.3 Release 1.0 against the Mute Test
+-------------------------------------
+
+``make eco-mute-on-release`` runs the entry ``+test=reset_ring,mute`` of the
+patched bench on the RTL of release 1.0 and on the patched RTL. It passes when
+release 1.0 fails and the patched RTL passes. Release 1.0 fails with
+
+.. code-block:: text
+
+   BENCH FAIL at 16884.240 ns: CTRL written 0040: register 01 reads 0000, expected 0040
+
+and the patched RTL passes the same entry. With the read-back check past
+(``+test=mute +failure_limit=100000``, run by hand), release 1.0 gives 1,328
+failures: every muted frame shows the picture, and so do the frames of the
+lead and ring-reset cases. The ``registers`` run of the patched bench also
+fails on release 1.0, on the new mask. The target was seen to fail when given
+the patched RTL in place of release 1.0's (``make eco-mute-on-release
+RTL_FILES=...``): "no test failure on release 1.0".
+
+Nine hand-made mutants of the mute logic, each in a copy of the patched RTL,
+were each caught by the mute test: the mute applied at once or a frame late,
+reloaded at every frame start, the FIFO not read while muted, no
+``UNDERFLOW`` while muted, border in blanking, ``CTRL.MUTE`` kept through a ring
+reset or stuck, and a refused commit that copies ``MUTE``. These were run by
+hand and are not part of make.
+
+7.4 Runs of the ECO Configuration
+---------------------------------
+
+The function checks of the ECO's configuration
+(``make eco-function``) pass: the twelve runs of the patched bench, line and
+branch coverage of 100% and 100%, and the mutant check with the same draw as
+release 1.0. No mutant of the draw lies in the lines of the patch. The
+figures are those of release 1.0: 27 of 30 and 19 of 20 by the main bench
+alone, and 29 of 30 and 20 of 20 with the clock-gate bench, whose files are
+the patched bench's. The reference model's tests of the patched copy pass
+(``make eco-model-test``, 35 tests, ten of them for the mute).
+
+7.5 Not Checked
+---------------
+
+The following is not checked by the mute test.
+
+* A committed ``MUTE`` that survives a ring reset in the ring node's committed
+  copy. It would show only at a pixel reset after the ring reset, which loads
+  the default 8K raster, too long to simulate.
+* The clear of the loaded ``MUTE`` by a pixel reset on its own. The first frame
+  start after the reset reloads the committed set, so the test only checks
+  that ``MUTE`` comes back from the committed set.
+* Broken lines inside a muted frame. The picture is border colour either way,
+  so an underflow while muted is checked only through ``STATUS.UNDERFLOW``.
+* That bursts are outstanding at the moment of a commit. The commits are
+  placed in active lines of a busy frame, which is taken as mid-traffic.
+* Other rasters than ``traffic``, other ``LANES`` and case pictures under mute.
+  The lead trials use ring offsets of 0 and 1 cycle only.

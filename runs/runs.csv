@@ -31,3 +31,8 @@ ci_clean_clone_views,2026-12-25,f7eb796,CI,3,,,,,,,,".ci/run in a fresh clone wi
 ci_clean_clone_eco,2026-12-25,f7044d5,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 16 min 54 s: flow through the ECO, routed gate, early sign-off, scan shift, equivalence, views with read-back and the rebuilt check"
 signoff_clean_clone_eco,2026-12-25,f7044d5,sign-off,3,85334,14897.2,14.6,,9.5,,0,"make signoff from a fresh clone with an empty HOME: SIGNOFF PASS, 30 pass (lock not applicable in the clone), record 17 of 17; routed gate, own checks, scan shift and routed equivalence pass; 37 min"
 release_1.0,2026-12-25,f426f5a,release,3,85334,14897.2,14.6,,9.5,,0,"signoff --release in the working tree on the layout and views of the clean clone of f7044d5, locked copies compared: SIGNOFF PASS, 31 pass, nothing pending, mutants by the main bench 27/30 and 19/20; 23 min"
+eco_mute_logic,2026-12-26,ff05d1d,functional ECO,3,,,,,,,0,"make eco-logic on release 1.0's final database: 3 registers and 124 gates in filler sites, 149 fillers out and 136 back, 267 nets routed again, 0 router violations, 6 s"
+eco_mute_repair,2026-12-26,ff05d1d,functional ECO,3,,,6.2,0,10.1,,0,"make eco-repair: 38 buffers and 1 resize on ECO cells, 74 nets routed again, flow extraction setup +6.2 ps SS, hold +10.1 ps FF, no slew or capacitance violator, 33 s"
+eco_mute_equiv,2026-12-26,a75270b,equivalence,3,,,,,,,,"make eco-equiv: patched RTL equal to its synthesis (68 s) and the ECO's routed netlist equal to that synthesis register by register (3 s)"
+signoff_eco_first,2026-12-26,01244a9,sign-off,3,85852,14912,14.6,,9.5,,0,"whole sign-off of the ECO configuration: SIGNOFF FAIL on electrical alone, 135 pins over the 0.32 ns slew at SS behind repair buffers moved to their loads; 30 checks passed; 28 min"
+signoff_eco_electrical,2026-12-26,ff05d1d,sign-off,3,,,14.6,,9.5,,,"--only electrical,slack after keeping the repair buffers in place: 13 of 13 and 36 of 36"
