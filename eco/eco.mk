@@ -135,8 +135,7 @@ eco-equiv: $(ECO_FLOW)/final.done eco-synth
 
 eco-equiv-selftest: $(ECO_FLOW)/final.done eco-synth
 	$(ECO_CHECK_MAKE) equiv-final-selftest FINAL_NETLIST=$(ECO_NETLIST) EQUIV_FINAL_SYNTH_NETLIST=$(ECO_SYNTH) \
-	  EQUIV_FINAL_DIR=$(abspath $(realpath build))/eco/equiv_final \
-	  EQUIV_FINAL_SELFTEST_PORT='pix_data[23]'
+	  EQUIV_FINAL_DIR=$(abspath $(realpath build))/eco/equiv_final
 
 # Constraints against the ECO's routed netlist, in every mode and corner
 eco-early: $(ECO_FLOW)/final.done eco-synth

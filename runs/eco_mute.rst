@@ -126,7 +126,37 @@ buffer. The whole sign-off of that layout failed ``electrical`` alone, with
 repair's place, and sign-off's electrical and slack checks pass (13 of 13 and
 36 of 36 items).
 
-5. Frozen Classes
+5. Whole Sign-off
+=================
+
+``make signoff ECO_SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+ff05d1d rebuilt release 1.0 and the ECO from nothing and gave both verdicts
+in 81 minutes (run ``signoff_clean_clone_1.1``). Both layouts were
+bit-identical to those of the working tree. The ECO's lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS orizaba_vmf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS orizaba_vmf_eco: 30 passed; not applicable: lock, antenna, levels, record
+   PASS  frozen       7 of 7 items passed, 382 s
+   PASS  slack        36 of 36 items passed
+   own-checks: 7 passed, 0 failed, 4 skipped
+   scan_shift: 19700 flops, 3344 cycles at 100 MHz, 0 of 16 chains failed PASS
+   equiv-final: PASS
+
+The ECO's figures were written to ``runs/signoff.csv``: setup +14.6 ps at SS
+and hold +9.5 ps at FF in both modes, as release 1.0, power 166.5 mW on the
+workload (166.4 mW for release 1.0), 85,852 cells in the patched synthesis,
+and 14,911.9 um2 of cell area against 14,897.2 um2. The clock trees measure
+347.0 / 212.5 ps of insertion for clk_core at SS / FF, 231.5 / 147.0 ps for
+clk_pix and 177.1 / 108.7 ps for clk_ring. clk_pix gains 1.9 ps of insertion
+and 1.8 ps of skew (5.8 / 6.9 ps) from the new flop on its leaf. The schedule's
+offsets are -55.2 / -33.0 ps for the line buffers and -58.4 / -45.9 ps for the
+burst buffers. The mutant check, with the same draw as release 1.0, gives 27
+of 30 and 19 of 20 by the main bench alone, and coverage is 100% of lines and
+branches.
+
+6. Frozen Classes
 =================
 
 The ECO's configuration holds ports, pins, pin order, outline, placement and
@@ -144,7 +174,7 @@ Figure              Value
 ``nets_rerouted``   333
 ==================  =======
 
-6. Not Checked
+7. Not Checked
 ==============
 
 The patched synthesis was used as the reference and for the register names
@@ -152,3 +182,14 @@ only. The gates were written by hand from the select nets of sibling
 registers, so a change in release 1.0's netlist around those registers would
 stop the script, which checks the gate types it expects, rather than adapt
 to it.
+
+The routed equivalence of the ECO (``make eco-equiv``) is the release's own
+check with the ECO's netlists. Its self-test passes on release 1.0's netlist,
+where one changed gate before ``ring_out_data[0]`` ends the routed step with
+"unmatched-registers u_ring_node.ring_out_data[0]$_SDFF_PP0_:data differs".
+On the ECO's netlist (``make eco-equiv-selftest``) the same change, and
+changes before ``pix_data[23]`` and ``pix_hs``, each failed the check (exit 2,
+INCONCLUSIVE, registers that do not pair one to one), but the checker named
+no register, so the self-test, which asks for the register behind the
+changed gate, reports FAIL. The self-test is kept as it is and is not run in
+CI. The cause was not found.

@@ -14,3 +14,18 @@ orizaba_vmf,setup_slack_ns,0.014557
 orizaba_vmf,synth_cells,85334
 orizaba_vmf,timed_endpoints,85312
 orizaba_vmf,wire_length_um,776295
+orizaba_vmf_eco,bench_cycles,214759
+orizaba_vmf_eco,bench_pixels_per_cycle,3
+orizaba_vmf_eco,cell_area_um2,14911.9
+orizaba_vmf_eco,core_area_um2,62597.6
+orizaba_vmf_eco,die_area_um2,64791.4
+orizaba_vmf_eco,excepted_endpoints,4801
+orizaba_vmf_eco,exceptions,23
+orizaba_vmf_eco,hold_slack_ns,0.009526
+orizaba_vmf_eco,max_delays_ns,8.2145
+orizaba_vmf_eco,period_ns,0.851
+orizaba_vmf_eco,power_mw,166.462
+orizaba_vmf_eco,setup_slack_ns,0.014553
+orizaba_vmf_eco,synth_cells,85852
+orizaba_vmf_eco,timed_endpoints,85324
+orizaba_vmf_eco,wire_length_um,784949
