@@ -849,7 +849,10 @@ release 1.0. No mutant of the draw lies in the lines of the patch. The
 figures are those of release 1.0: 27 of 30 and 19 of 20 by the main bench
 alone, and 29 of 30 and 20 of 20 with the clock-gate bench, whose files are
 the patched bench's. The reference model's tests of the patched copy pass
-(``make eco-model-test``, 35 tests, ten of them for the mute).
+(``make eco-model-test``, 35 tests, ten of them for the mute). In the ECO's
+whole sign-off (run ``signoff_clean_clone_1.1``) the twelve runs also passed on
+the patched synthesis and on the ECO's routed netlist (``gatesim``, 24 of 24),
+and the workload run measured 3.00 pixels per core cycle, as for release 1.0.
 
 7.5 Not Checked
 ---------------
