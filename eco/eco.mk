@@ -29,7 +29,7 @@ ECO_ORFS_MAKE = $(ORFS_MAKE) WORK_HOME=$(abspath $(ECO_FLOW)) \
 
 .PHONY: eco-model-test eco-src eco-synth eco-logic eco-repair eco-final eco-gds eco-equiv eco-equiv-selftest \
         eco-early eco-scan-shift eco-own-checks eco-views eco-views-check eco-views-update \
-        eco-rebuilt eco-function eco-signoff eco-release eco-mute-on-release
+        eco-rebuilt eco-function eco-signoff eco-release eco-mute-on-release eco-route-gate
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -220,3 +220,17 @@ eco-signoff: eco-gds eco-views eco-synth
 
 eco-release: eco-gds eco-views eco-synth
 	signoff run $(ECO_CONFIG) --release --out $(ECO_DIR)/signoff_release
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# openroad draws them, with the new cells marked
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/final.done
+	DEF=$(abspath $(ECO_DEF)) IMAGE=$(abspath $(ECO_DIR))/routed_full.png \
+	  IMAGE_ZOOM=$(abspath $(ECO_DIR))/routed_zoom.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_GUI) -exit -no_init -gui eco/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -n 5 $(ECO_DIR)/picture.log; exit 1; }
+	convert $(ECO_DIR)/routed_full.png -resize 800x -colors 64 runs/eco_routed.png
+	convert $(ECO_DIR)/routed_zoom.png -resize 600x -colors 64 runs/eco_zoom.png

@@ -68,6 +68,14 @@ Repair buffers         38     BUFx2                             on 37 nets, alon
 The goal of the ECO's configuration allows 200 added cells. The check counts
 165 (``cells_added``), with no cell removed, resized or moved.
 
+The pictures below were drawn by ``make eco-picture``. New gates are marked
+green and the new flops yellow, the first over the whole die and the second
+over the pixel output registers at the north-east corner.
+
+.. image:: eco_routed.png
+
+.. image:: eco_zoom.png
+
 3. Nets and Scan
 ================
 
@@ -155,6 +163,20 @@ offsets are -55.2 / -33.0 ps for the line buffers and -58.4 / -45.9 ps for the
 burst buffers. The mutant check, with the same draw as release 1.0, gives 27
 of 30 and 19 of 20 by the main bench alone, and coverage is 100% of lines and
 branches.
+
+The release run of the ECO's configuration (``make eco-release``, run
+``release_1.1``) ran in the working tree at commit 8200ff3 on the layout and
+views of that clean checkout, with the locked limits and release 1.0's RTL
+compared and nothing pending. It passed with the recorded figures
+(``record`` 17 of 17) and the frozen classes held:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 2 s
+   PASS  frozen       7 of 7 items passed, 361 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS orizaba_vmf_eco: 32 passed; not applicable: antenna, levels
 
 6. Frozen Classes
 =================
