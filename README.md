@@ -21,6 +21,18 @@ compared and nothing pending, ended `SIGNOFF PASS orizaba_vmf: 31 passed`
 block from this repository with the integration notes
 (`doc/integration.rst`) and the views of `make views`.
 
+Release 1.1 adds the display mute of engineering change order 1
+(`CTRL.MUTE`, specification section 7.4) as a functional ECO on release
+1.0's routed layout, with no change to ports, pins or the abstract. It is
+commit 8200ff3. Its layout was rebuilt from a clean checkout of commit
+ff05d1d by `make signoff`, which gave SIGNOFF PASS for release 1.0 and for
+the ECO's configuration (30 checks each), and the release run of the ECO's
+configuration on that layout, with the locked limits and release 1.0's RTL
+compared and nothing pending, ended `SIGNOFF PASS orizaba_vmf_eco: 32
+passed` (run `release_1.1`, `runs/eco_mute.rst`). Its views are those of
+`make eco-views`, with the abstract and timing models kept in `eco/views/`
+(integration notes, section 12).
+
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
@@ -61,6 +73,35 @@ commit 364cfae, and `signoff_clean_clone_eco`), and the skew schedule from
 | Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout | `runs/signoff_final.rst` |
 | Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 checks | `runs/signoff_final.rst` |
 
+### Release 1.1, display mute ECO
+
+The ECO's own targets and the release's floors on the ECO layout are given
+below. Sign-off figures come from `make signoff` in a clean checkout of
+commit ff05d1d (run `signoff_clean_clone_1.1`), whose figures of the ECO's
+configuration are recorded in `runs/signoff.csv`, and the own checks from
+`make eco-own-checks` in the same run. Release 1.0's table above is
+unchanged.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added | at most 200 (3 flops and 124 gates of the patch, about 40 repair buffers) | 165 | sign-off `frozen`, `runs/eco_mute.rst` |
+| Start cells moved or removed | 0 | 0 moved, 0 removed, 0 resized | sign-off `frozen` |
+| Nets rerouted | at most 400 | 333 | sign-off `frozen` |
+| Ports, pins, pin order, outline, clock tree | unchanged from release 1.0 | unchanged (the three new flops as new sinks) | sign-off `frozen` |
+| Setup slack, both modes, SS | at least 0 | +14.6 ps | sign-off `slack` |
+| Hold slack, both modes, FF | at least 5 ps | +9.5 ps | sign-off `slack` |
+| Insertion delay, SS / FF | at most 380 ps | clk_core 347.0 / 212.5 ps, clk_pix 231.5 / 147.0 ps, clk_ring 177.1 / 108.7 ps | own check `clock_tree` |
+| Skew outside the schedule, SS / FF | at most 60 ps | clk_core 20.2 / 21.5 ps, clk_pix 5.8 / 6.9 ps, clk_ring 5.8 / 6.4 ps | own check `clock_tree` |
+| Schedule offsets, SS / FF | within 15 ps | line buffers -55.2 / -33.0 ps, burst buffers -58.4 / -45.9 ps (targets -60 / -36 and -60 / -47) | own check `clock_tree` |
+| Hold buffers | under 7% of cell area | 2.02% (3,696 buffers, none added by the ECO) | own check `hold_buffer_area` |
+| Mute test, `+test=reset_ring,mute` | fails on 1.0, passes on 1.1 | fails on 1.0 at 16,884 ns, passes on 1.1 | `make eco-mute-on-release` |
+| Equivalence, ECO netlist to patched RTL | proved | equivalent, register by register to the patched synthesis | `make eco-equiv` |
+| Scan shift, ECO netlist | every chain | 16 of 16 chains, 19,700 flops | `make eco-scan-shift` |
+| Mutants, main bench (release) | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Line and branch coverage | at least 90% | 100% / 100% | sign-off `coverage` |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout, with the gate, own checks, scan shift and routed equivalence | `signoff_clean_clone_1.1` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks, lock compared | `release_1.1` |
+
 The schedule's offsets are stated for the macros' input hold. On the routed
 layout both groups pay for it, and the read paths that the first schedule
 also named keep over 200 ps of setup without an offset
@@ -79,12 +120,22 @@ constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
 hand-off views and the whole sign-off. `signoff/pending` is empty.
 
+Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
+1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
+under `eco/`: the patch of the RTL, testbench and reference model, the ECO
+scripts, the make include and the committed views, with its sign-off
+configuration in `signoff/orizaba_vmf_eco.toml`. The locked files now hold
+release 1.0's RTL, which sign-off's `lock` check compares with `rtl/`.
+
 Open: nothing that sign-off judges. The known weaknesses (typical-only SRAM
 views, macro power from the specification, equivalence with `scan_en` held
 at 0, scan-input hold against the port budget rather than a tester arrival,
 one mutant survivor with a written argument, the second bench not counting at
 a release) are listed in `doc/integration.rst` section 10 and the
-verification plan, section 6.
+verification plan, section 6. For release 1.1, the mute test's gaps are listed
+in the verification plan, section 7.5, and the ECO's equivalence self-test,
+which fails its own bar on the ECO's netlist although the check rejects the
+changed netlist, in `runs/eco_mute.rst` section 7.
 
 ## Layout of the repository
 
@@ -98,6 +149,7 @@ verification plan, section 6.
 | `constraints/` | SDC for modes `func` and `scan`, and the block boundary for the chip top |
 | `flow/` | floorplan, pin order, power grid, scan, placement, ECO, views and check scripts |
 | `views/` | committed abstract LEF and timing models (generated by `make views`) |
+| `eco/` | display mute ECO: patch, ECO scripts, make include, its design description and views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific make includes, synthesis script and versions |
@@ -117,16 +169,25 @@ ECO, no negative slack that `signoff/pending` does not list), early sign-off
 of the routed netlist, the scan shift through every chain of the final
 netlist, the proof that the routed netlist equals the RTL, the hand-off views
 with their read-back, and the sign-off comparison of the committed views with
-the ones just built. Each own check, and the equivalence proof, is also seen
-to fail on a bad input. `make model` runs the Murphi models of the read path
+the ones just built. For the display mute ECO it then runs the patched
+model's tests, the function checks of the ECO's configuration, the mute run
+against release 1.0, the ECO through its incremental routing and final stage,
+the routed-layout gate, the proof that the ECO's netlist equals the patched
+RTL, the scan shift of the ECO's netlist and the ECO's early sign-off. Each
+own check, and the equivalence proof, is also seen to fail on a bad input. `make model` runs the Murphi models of the read path
 (it needs the Debian package `rumur`).
 
 Outside CI:
 
 | Command | Result |
 |---|---|
-| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence |
-| `make release` | layout and views, then the sign-off's release run, with nothing allowed open |
+| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`), so that one run gives both verdicts |
+| `make release` | layout and views, then the sign-off's release run of release 1.0, with nothing allowed open |
+| `make eco-release` | the ECO's layout and views, then the release run of release 1.1 |
+| `make eco-logic`, `eco-repair`, `eco-final`, `eco-gds` | the ECO's stages on release 1.0's final database (`runs/eco_mute.rst`) |
+| `make eco-equiv`, `eco-scan-shift`, `eco-own-checks`, `eco-route-gate`, `eco-early` | the ECO's equivalence, scan shift, own checks, routed-layout gate and early sign-off |
+| `make eco-views`, `eco-views-check`, `eco-views-update` | the ECO's views, their read-back, and the copy into `eco/views/` |
+| `make eco-mute-on-release` | the mute run of the patched bench on release 1.0's RTL (must fail) and on the patched RTL (must pass) |
 | `make views` | hand-off views in `build/views/` (see `doc/integration.rst` section 8); `make views-update` copies the abstract and models into `views/` after a layout change |
 | `make timing-paths` | worst paths by clock and mode, and the scheduled groups with and without their offsets |
 | `make skew-schedule-table` | `runs/skew_schedule.rst` from the clock-tree check |
