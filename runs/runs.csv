@@ -38,3 +38,4 @@ signoff_eco_first,2026-12-26,01244a9,sign-off,3,85852,14912,14.6,,9.5,,0,"whole 
 signoff_eco_electrical,2026-12-26,ff05d1d,sign-off,3,,,14.6,,9.5,,,"--only electrical,slack after keeping the repair buffers in place: 13 of 13 and 36 of 36"
 signoff_clean_clone_1.1,2026-12-26,ff05d1d,sign-off,3,85852,14911.9,14.6,,9.5,,0,"make signoff ECO_SIGNOFF_FLAGS=--record from a fresh clone: release 1.0 SIGNOFF PASS (30 pass), routed gate, own checks, scan shift and routed equivalence pass; then the ECO's configuration SIGNOFF PASS (30 pass, lock not applicable in the clone, figures recorded), frozen held with 165 cells added and 333 nets rerouted, routed gate, own checks, scan shift (19,700 flops) and routed equivalence pass; 81 min; both layouts bit-identical to the working tree's"
 release_1.1,2026-12-26,8200ff3,release,3,85852,14911.9,14.6,,9.5,,0,"signoff --release of the ECO's configuration in the working tree on the layout and views of the clean clone of ff05d1d, locked limits and release 1.0's RTL compared: SIGNOFF PASS orizaba_vmf_eco, 32 pass, nothing pending, frozen held, record 17 of 17, mutants by the main bench 27/30 and 19/20; 25 min"
+ci_clean_clone_1.1,2026-12-26,b1b2a64,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 25 min 45 s: release 1.0's steps as before, then the patched model's tests, the ECO's function checks, the mute run failing on 1.0 and passing on 1.1, the ECO through incremental routing and final, its routed gate, equivalence, scan shift (19,700 flops) and early sign-off"
