@@ -7,11 +7,22 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period  851.0 [get_ports clk_core]
+# clk_core period in ps, from which its setup uncertainty, the crossing and
+# reset bounds of one core period, the Gray pointer bound and the core scan
+# port budget follow. The 1.3 GHz grade's constraints are this file with this
+# one line changed (specification, section 13).
+set clk_core_period 851.0
+
+# Setup uncertainty is 3% of the period, to 0.1 ps. The Gray pointer bound is
+# 80% of the core period, rounded down to a whole ps.
+set clk_core_uncertainty [expr {round(0.3 * $clk_core_period) / 10.0}]
+set clk_core_pointer_bound [expr {floor(0.8 * $clk_core_period)}]
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_pix  -period 1683.5 [get_ports clk_pix]
 create_clock -name clk_ring -period 5000.0 [get_ports clk_ring]
 
-set_clock_uncertainty -setup  25.5 [get_clocks clk_core]
+set_clock_uncertainty -setup $clk_core_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup  50.5 [get_clocks clk_pix]
 set_clock_uncertainty -setup 150.0 [get_clocks clk_ring]
 set_clock_uncertainty -hold    8.0 [get_clocks {clk_core clk_pix clk_ring}]
@@ -101,7 +112,7 @@ if {[info exists ::env(SCAN_CHAIN_DOMAINS)]} {
 
 # The chains carry no data in this mode, but their SI pins and last flops are
 # still timed. Each port gets half the period of its chain's domain.
-set scan_budget [dict create core 425.5 pix 841.75 ring 2500.0]
+set scan_budget [dict create core [expr {$clk_core_period / 2.0}] pix 841.75 ring 2500.0]
 
 if {[llength $chain_domains] != [llength [get_ports scan_in*]]} {
     error "func.sdc: [llength $chain_domains] chain domains for [llength [get_ports scan_in*]] scan_in ports"
@@ -124,7 +135,7 @@ foreach domain $chain_domains {
 
 # rst_core_n is asynchronous and enters a two-flop reset_sync on clk_core. One
 # clk_core period keeps the net short.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] 851.0
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $clk_core_period
 # rst_core_n has no clock, so a hold check has no meaning.
 set_false_path -hold -from [get_ports rst_core_n]
 
@@ -147,11 +158,11 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # FIFO entries, read only while the write pointer shows them, and the core
 # reset state into a sync_cell. One clk_core period, the shorter of the two,
 # keeps each word coherent.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix] 851.0
-# The Gray write pointer can step every clk_core cycle. 680 ps, 80% of that
-# period, keeps every bit within one write cycle of the others after launch
-# skew.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_pixel_fifo.u_write_pointer_sync.stage1*] 680.0
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix] $clk_core_period
+# The Gray write pointer can step every clk_core cycle. 80% of that period
+# (680 ps at 851 ps), keeps every bit within one write cycle of the others
+# after launch skew.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_pixel_fifo.u_write_pointer_sync.stage1*] $clk_core_pointer_bound
 # Asynchronous clocks have no hold relation. Each capture is a synchronizer
 # first stage or a word held stable behind one.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
@@ -159,10 +170,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
 # Frame toggle and pixel reset state into sync_cells, and frame parity and
 # pixel shadow held behind the toggle. One clk_core period keeps each word
 # coherent.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core] 851.0
-# The Gray read pointer takes the same 680 ps as the write pointer, well inside
-# one clk_pix cycle, so that its bits never disagree by more than one step.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_pix] -to [get_cells u_pixel_fifo.u_read_pointer_sync.stage1*] 680.0
+set_max_delay -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_core] $clk_core_period
+# The Gray read pointer takes the same bound as the write pointer, well
+# inside one clk_pix cycle, so that its bits never disagree by more than one
+# step.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_pix] -to [get_cells u_pixel_fifo.u_read_pointer_sync.stage1*] $clk_core_pointer_bound
 # Asynchronous clocks have no hold relation. Each capture is a synchronizer
 # first stage or a word held stable behind one.
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
@@ -174,14 +186,14 @@ set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
 # Read error level, counters toggle and core reset state into sync_cells, and
 # counter words held until the next frame. One clk_core period keeps each word
 # coherent.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] 851.0
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring] $clk_core_period
 # Asynchronous clocks have no hold relation. Each capture is a synchronizer
 # first stage or a word held stable behind one.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Read error clear toggle and ring reset state into sync_cells. One clk_core
 # period bounds them.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] 851.0
+set_max_delay -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core] $clk_core_period
 # Asynchronous clocks have no hold relation. Each capture is a synchronizer
 # first stage.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -13,11 +13,17 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period  851.0 [get_ports clk_core]
+# clk_core period in ps, from which its setup uncertainty, the core scan port
+# budget and the core reset bound follow. The 1.3 GHz grade's boundary
+# constraints are this file with this one line changed.
+set clk_core_period 851.0
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_pix  -period 1683.5 [get_ports clk_pix]
 create_clock -name clk_ring -period 5000.0 [get_ports clk_ring]
 
-set_clock_uncertainty -setup  25.5 [get_clocks clk_core]
+# Setup uncertainty is 3% of the period, to 0.1 ps.
+set_clock_uncertainty -setup [expr {round(0.3 * $clk_core_period) / 10.0}] [get_clocks clk_core]
 set_clock_uncertainty -setup  50.5 [get_clocks clk_pix]
 set_clock_uncertainty -setup 150.0 [get_clocks clk_ring]
 set_clock_uncertainty -hold    8.0 [get_clocks {clk_core clk_pix clk_ring}]
@@ -80,7 +86,7 @@ set chain_clocks {
     clk_pix
     clk_ring
 }
-set scan_budget [dict create clk_core 425.5 clk_pix 841.75 clk_ring 2500.0]
+set scan_budget [dict create clk_core [expr {$clk_core_period / 2.0}] clk_pix 841.75 clk_ring 2500.0]
 
 set chain 0
 foreach clock $chain_clocks {
@@ -101,7 +107,7 @@ foreach clock $chain_clocks {
 # arrival to the bound, so the bound is cut by the early arrival at the
 # reference register.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] \
-    [expr { 851.0 - $block_arrival_ss(clk_core,early)}]
+    [expr {$clk_core_period - $block_arrival_ss(clk_core,early)}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_pix_n] \
     [expr {1683.5 - $block_arrival_ss(clk_pix,early)}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_ring_n] \
