@@ -10,10 +10,15 @@ FLOW_THREADS  ?= 8
 FLOW_NETLIST  ?= build/synth/orizaba_vmf.v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_SCAN_SDC ?= constraints/scan.sdc
-FLOW_CONFIG   := flow/config.mk
+FLOW_CONFIG   ?= flow/config.mk
 
 # Estimates from the extraction rules, from the clock tree on
 FLOW_ESTIMATES := tools/layer_parasitics.tcl
+
+# A speed grade names its own settings file, the files that it includes, and
+# the RTL that its scan stitch reads.
+FLOW_CONFIG_INCLUDES ?=
+FLOW_RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/orizaba_vmf/base
 FLOW_KEYS     := $(FLOW_WORK)/keys
@@ -35,11 +40,11 @@ LAYPNR_RUN = $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS)
 
 # A key holds the checksum of a stage's inputs and is rewritten only when that
 # changes, so make redoes a stage on new content and never on a new date.
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/pin_order.cfg \
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_CONFIG_INCLUDES) flow/pin_order.cfg \
     flow/floorplan_setup.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl flow/tapcell.tcl flow/pdn.tcl \
     tools/flow.mk
 PLACE_INPUTS     := $(FLOW_KEYS)/floorplan flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
-    flow/write_def.tcl $(sort $(wildcard rtl/*.sv))
+    flow/write_def.tcl $(FLOW_RTL_FILES)
 REPORT_INPUTS    := $(FLOW_KEYS)/place flow/place_report.tcl
 CTS_TRIAL_INPUTS := $(FLOW_KEYS)/place flow/cts_trial.tcl
 CTS_INPUTS       := $(FLOW_KEYS)/place flow/backend.mk $(FLOW_ESTIMATES) flow/skew_schedule.tcl flow/clock_arrival.tcl \

@@ -12,10 +12,12 @@ VIEWS_SOURCE  ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SPEF    ?= $(VIEWS_RESULTS)/6_final.spef
 
 VIEWS_SCRIPTS := flow/views/views_corner.tcl flow/views/views_arrival.tcl flow/views/views_layout.tcl
-VIEWS_TOP_SDC := constraints/top_func.sdc constraints/top_scan.sdc
+VIEWS_TOP_FUNC_SDC ?= constraints/top_func.sdc
+VIEWS_TOP_SCAN_SDC ?= constraints/top_scan.sdc
+VIEWS_TOP_SDC      := $(VIEWS_TOP_FUNC_SDC) $(VIEWS_TOP_SCAN_SDC)
 VIEWS_LYT     := $(VIEWS_LAYOUT)/objects/asap7/orizaba_vmf/base/klayout.lyt
-VIEWS_GDS     := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
-                 $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds
+VIEWS_GDS_VT  ?= R L
+VIEWS_GDS     := $(foreach vt,$(VIEWS_GDS_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Views committed under views/ and compared by sign-off's rebuilt check
 VIEWS_COMMITTED     := orizaba_vmf.lef orizaba_vmf_func_ss.lib orizaba_vmf_func_ff.lib
@@ -93,11 +95,11 @@ $(VIEWS_DIR)/views.done: $(VIEWS_WORK)/key
 	done
 
 	@# Chip top constraints, each mode behind the arrivals it counts from
-	for mode in func scan; do \
-	  { echo "# orizaba_vmf_$$mode.sdc: written $(VIEWS_ORIGIN) from constraints/top_$$mode.sdc"; \
+	for mode in func:$(VIEWS_TOP_FUNC_SDC) scan:$(VIEWS_TOP_SCAN_SDC); do \
+	  { echo "# orizaba_vmf_$${mode%%:*}.sdc: written $(VIEWS_ORIGIN) from $${mode#*:}"; \
 	    echo "# Reference register arrivals in ps, with the block's own port driver on the clocks"; \
 	    cat $(VIEWS_WORK)/arrival_ss.sdc $(VIEWS_WORK)/arrival_ff.sdc; echo; \
-	    cat constraints/top_$$mode.sdc; } > $(VIEWS_DIR)/orizaba_vmf_$$mode.sdc; \
+	    cat $${mode#*:}; } > $(VIEWS_DIR)/orizaba_vmf_$${mode%%:*}.sdc; \
 	done
 
 	@# Abstract, netlists and DEF
