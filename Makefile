@@ -24,11 +24,13 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 # $(call content_stamp,NAME,FILES) defines $(BUILD)/stamp/NAME.md5, whose date
 # moves only when the content of FILES changes, so that a stage depending on
 # it is redone on a change of content and never on a change of date alone.
+# The scratch copy carries the shell's process number, because two makes
+# that run side by side in CI can read the same stamp.
 define content_stamp
 $(BUILD)/stamp/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@scratch=$$@.$$$$$$$$; md5sum $(2) > $$$$scratch; \
+	  if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; fi
 endef
 
 stamp = $(BUILD)/stamp/$(1).md5
@@ -49,6 +51,7 @@ include tools/xcheck.mk
 include tools/scan_sim.mk
 include flow/checks/scan.mk
 include eco/eco.mk
+include grade1300/grade.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -130,11 +133,12 @@ skew-schedule-table:
 # Whole sign-off from a clean build, outside CI
 # ----------------------------------------------------------------------------
 
-# Release 1.0 first, then the display mute ECO on its layout. Each
-# configuration's verdict comes first, and the own checks, the routed-layout
-# gate, the scan shift and the routed equivalence run even when it fails.
+# Release 1.0 first, then the display mute ECO on its layout, then the
+# 1.3 GHz grade. Each configuration's verdict comes first, and the own
+# checks, the routed-layout gate, the scan shift and the routed equivalence
+# run even when it fails.
 .PHONY: signoff release
-signoff: gds views eco-gds eco-views eco-synth
+signoff: gds views eco-gds eco-views eco-synth grade-gds grade-views grade-synth
 	status=0; \
 	  signoff run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
 	  $(MAKE) --no-print-directory route-gate || status=1; \
@@ -142,6 +146,7 @@ signoff: gds views eco-gds eco-views eco-synth
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory grade-signoff || status=1; \
 	  exit $$status
 
 # The release bars: nothing may be open

@@ -1,0 +1,113 @@
+{
+  "top": "orizaba_vmf",
+  "files": [
+    "build/eco/src/rtl/orizaba_pkg.sv",
+    "build/eco/src/rtl/sync_cell.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sram_64x256.sv",
+    "build/eco/src/rtl/sram_256x128.sv",
+    "build/eco/src/rtl/read_port.sv",
+    "build/eco/src/rtl/qos_arbiter.sv",
+    "build/eco/src/rtl/axi_read_manager.sv",
+    "build/eco/src/rtl/burst_buffer.sv",
+    "build/eco/src/rtl/unpacker.sv",
+    "build/eco/src/rtl/main_zoom.sv",
+    "build/eco/src/rtl/pip_scaler.sv",
+    "build/eco/src/rtl/overlay_plane.sv",
+    "build/eco/src/rtl/blender.sv",
+    "build/eco/src/rtl/frame_control.sv",
+    "build/eco/src/rtl/pixel_fifo.sv",
+    "build/eco/src/rtl/timing_generator.sv",
+    "build/eco/src/rtl/ring_node.sv",
+    "build/eco/src/rtl/orizaba_vmf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.769,
+      "target_ns": 0.769
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 1.6835,
+      "target_ns": 1.6835
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "orizaba_vmf_tb",
+    "files": [
+      "build/eco/src/tb/bench_pkg.sv",
+      "build/eco/src/tb/axi_memory.sv",
+      "build/eco/src/tb/ring_master.sv",
+      "build/eco/src/tb/pixel_monitor.sv",
+      "build/eco/src/tb/scoreboard.sv",
+      "build/eco/src/tb/bench_tests.sv",
+      "build/eco/src/tb/orizaba_vmf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_pix",
+      "+test=reset_ring,mute",
+      "+test=reset_min +seed=3",
+      "+test=commit_sweep",
+      "+test=underflow +seed=5",
+      "+test=axi_interleave +seed=7",
+      "+test=murphi",
+      "+test=windows",
+      "+test=scaling",
+      "+test=registers +period_ns=0.851"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/model/orizaba_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "grade1300/config.mk",
+    "sdc": [
+      "build/g1300/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
