@@ -118,8 +118,10 @@ GRADE_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 grade-function: $(ECO_SRC)/patched grade-sdc
 	signoff run $(GRADE_CONFIG) --only $(GRADE_FUNCTION_CHECKS) --out $(GRADE_DIR)/signoff_function
 
-# The command's verdict first; the own checks, the gate, the scan shift and
-# the equivalence run even when it fails. GRADE_SIGNOFF_FLAGS=--record renews
+# The command's verdict first; the own checks, the gate, the scan shift, the
+# equivalence and the drop estimate run even when it fails. The estimate
+# stands in for the command's power and drop checks, which the testbench's
+# clocks leave open (signoff/pending). GRADE_SIGNOFF_FLAGS=--record renews
 # the grade's rows of runs/signoff.csv.
 GRADE_SIGNOFF_FLAGS ?=
 
@@ -130,6 +132,7 @@ grade-signoff: grade-gds grade-views grade-synth
 	  $(MAKE) --no-print-directory grade-own-checks || status=1; \
 	  $(MAKE) --no-print-directory grade-scan-shift || status=1; \
 	  $(MAKE) --no-print-directory grade-equiv || status=1; \
+	  $(MAKE) --no-print-directory grade-ir-estimate || status=1; \
 	  exit $$status
 
 grade-release: grade-gds grade-views grade-synth
@@ -213,3 +216,28 @@ grade-place-classes: grade-place
 	  $(GRADE_ORFS_MAKE) run RUN_SCRIPT=$(abspath grade1300/path_classes.tcl) \
 	  > $(GRADE_DIR)/path_classes_placed.log 2>&1 || { tail -n 20 $(GRADE_DIR)/path_classes_placed.log; exit 1; }
 	@cat $(GRADE_DIR)/path_classes_placed.txt
+
+# ------------------------------------------------------------------------------
+# Static drop estimate
+# ------------------------------------------------------------------------------
+
+# The release's grid estimate on the grade's database, with the cell power of
+# the grade's sign-off run and the grade's macro power
+GRADE_IR_POWER_TABLE ?= $(GRADE_DIR)/signoff_full/power/instances.tsv
+GRADE_IR_REPORT      := $(GRADE_DIR)/ir_estimate.rpt
+
+.PHONY: grade-ir-estimate
+grade-ir-estimate: grade-final
+	@test -s $(GRADE_IR_POWER_TABLE) || { echo "grade-ir-estimate: $(GRADE_IR_POWER_TABLE) is missing"; exit 1; }
+	rm -f $(GRADE_IR_REPORT)
+	ESTIMATE_DB=$(abspath $(GRADE_RESULTS))/6_final.odb POWER_TABLE=$(abspath $(GRADE_IR_POWER_TABLE)) \
+	  LIMITS_FILE=$(abspath signoff/orizaba_vmf_1300.limits.toml) ESTIMATE_REPORT=$(abspath $(GRADE_IR_REPORT)) \
+	  PDN_VARIANT= $(GRADE_ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/ir_estimate.tcl) \
+	  > $(GRADE_DIR)/ir_estimate.log 2>&1 || { tail -n 5 $(GRADE_DIR)/ir_estimate.log; exit 1; }
+	@cat $(GRADE_IR_REPORT)
+	@limit=$${GRADE_IR_LIMIT:-$$(sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/orizaba_vmf_1300.limits.toml)}; \
+	  test -n "$$limit" || { echo "grade-ir-estimate: no ir_drop_pct in the limits"; exit 1; }; \
+	  test "$$(grep -c '^V[DS][DS] [0-9.]* %' $(GRADE_IR_REPORT))" = 2 || { echo "grade-ir-estimate: FAIL, no drop for VDD and VSS"; exit 1; }; \
+	  awk -v limit=$$limit '{ if ($$2 + 0 > limit + 0) bad = bad " " $$1 } \
+	    END { if (bad != "") { print "grade-ir-estimate: FAIL," bad " over " limit "%"; exit 1 } \
+	          print "grade-ir-estimate: PASS, both rails within " limit "%" }' $(GRADE_IR_REPORT)
