@@ -209,3 +209,85 @@ the plan, and the plan was changed as below.
        carry the line number and frame parity, and the timing generator
        discards up to the next due line's mark (specification section 7.3).
      - ``underflow``: the rest of the line is border, the next line matches.
+
+3. Speed Grade 1.3 GHz
+======================
+
+The plan of the 1.3 GHz grade (specification section 13) was read by a
+reviewer who had no part in it, with only the requirements, the grade's
+targets, the plan and the release's routed path record. Every value of the
+constraint table, the budget moves (-79.6 ps inside clk_core, -82.0 ps for a
+one-period bound, -65 ps for the pointer bound, -38.6 ps for a core scan
+port), the 345.9 ps left to the AXI inputs, the offsets, the macro power and
+the IR drop scaling were recomputed and agreed. The faults found and their
+fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 18
+     - A core reset of 20.4 ns was said to span 26 clk_core cycles, but 26 x
+       0.769 ns = 19.99 ns gives clk_ring only three edges, and the other
+       resets' counts of 24 clk_core cycles were left at the release's.
+     - medium
+     - The grade's minimum reset lengths are stated apart: rst_core_n
+       20.8 ns (27 clk_core cycles), and 27 clk_core cycles for the other two
+       resets (specification section 13.1).
+     - ``reset_min +seed=3`` at 769 ps in the grade's sign-off bench, with
+       clk_pix and clk_ring scaled by the same factor (verification plan,
+       section 8).
+   * - 19
+     - The AXI R decode needs 52.9 ps of a 399 ps path (63 ps with the
+       margin), not the 600 to 700 ps that the Vt argument assumed, and the
+       plan gave no lever beyond the swap.
+     - medium
+     - The plan names the layout's levers and the RTL change that would close
+       the path if they fall short, a register ahead of the decode
+       (specification section 13.2).
+     - Routed grade: ``m_axi_rid[1]`` keeps +30.9 ps at SS
+       (``make grade-path-classes``, run ``grade_routed``) and +27.8 ps in
+       the port-slack table of ``make grade-views-check``.
+   * - 20
+     - The SLVT share below 10% was not derived. If half of the lanes' cells
+       lay on failing paths, the share would be about 32%, against 35%.
+     - medium
+     - The expectation rests on the first placement at 769 ps (4,857 cells
+       swapped, 5.1%), and the own check measures the routed share
+       (specification section 13.3).
+     - Own check ``slvt_share`` on the grade's layout: 6,883 of 96,825
+       cells, 7.11% (run ``grade_routed``).
+   * - 21
+     - The line-buffer clock gate's enable keeps +9.7 ps at 769 ps, under the
+       plan's own 10 ps in hand, yet the table needed no gain.
+     - low
+     - Every clock gate enable on clk_core is one class, and the plan names
+       it among the paths that need a few ps.
+     - ``make grade-path-classes``: +70.2 ps on the routed grade.
+   * - 22
+     - Three release figures differed from the release's path record by
+       0.1 to 0.2 ps (blender, bank-mux read, burst-buffer write).
+     - low
+     - The table's figures come from one run of ``make grade-path-classes``
+       on release 1.1's layout under both constraint sets, and the plan says
+       so.
+     - Run ``grade_budgets``.
+   * - 23
+     - Three one-period crossings (clk_pix to clk_core, clk_core to clk_ring
+       and back), the other clock gate enables and RREADY had no row.
+     - low
+     - Rows added. Each keeps over 370 ps at 769 ps, the gates and RREADY
+       fall under their classes.
+     - Run ``grade_budgets``.
+   * - 24
+     - Figures that rest on the typical-only SRAM views were not marked as
+       estimates, and the offsets' cost was said to move with the period.
+     - low
+     - Marked as estimates. The cost of an offset stays as it is, and the
+       slack that it leaves falls with the period.
+     - None needed, a text change.

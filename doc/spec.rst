@@ -1298,3 +1298,188 @@ The models leave out the following, and none of it is checked by them.
 
 In the message model the skid, the R input register and the read conflict are
 abstracted, because a beat is written or discarded in the step that returns it.
+
+13. Speed Grade 1.3 GHz
+=======================
+
+The 1.3 GHz grade serves the SoC's premium bin, in which the memory fabric,
+the AXI port and clk_core run at 1.3 GHz. It is release 1.1's RTL (release
+1.0's RTL with the display mute) implemented again from synthesis to GDS, and
+it is released as 1.2. The outline, the pins and the pin order are release
+1.1's, so the chip top takes either grade into the same slot. The function,
+the register map and the cycle behaviour are those of release 1.1.
+
+13.1 Clocks and constraints
+---------------------------
+
+Only clk_core changes. The grade's clocks are listed below.
+
+=============  ===========  ==================  =====================================
+Clock          Period       Setup uncertainty   Change from release 1.1
+=============  ===========  ==================  =====================================
+clk_core       0.769 ns     23.1 ps             1.3 GHz in place of 1.175 GHz
+clk_pix        1.6835 ns    50.5 ps             none
+clk_ring       5.0 ns       150 ps              none
+=============  ===========  ==================  =====================================
+
+Hold uncertainty stays 8 ps, the scan shift clock 100 MHz, and every port
+delay (AXI 400 ps in and 380 ps out, pixel bus 750 ps, ring 2.5 ns) as in
+section 2. Timing is judged at SS (0.63 V, 100 C, 5% OCV) for setup and at FF
+for hold, as for the release.
+
+The grade's constraints are the release's, with the clk_core period line
+changed from 851.0 to 769.0 ps. The values that follow from it are listed
+below, and no other value differs.
+
+==========================================  ===========================  ==========  ==========
+Value                                       Rule                         Release     Grade
+==========================================  ===========================  ==========  ==========
+clk_core period                             1.3 GHz                      851.0 ps    769.0 ps
+clk_core setup uncertainty                  3% of the period, to 0.1 ps  25.5 ps     23.1 ps
+Crossing bounds into and out of clk_core    one clk_core period          851.0 ps    769.0 ps
+Gray pointer bounds (both pointers)         80% of the clk_core period,  680 ps      615 ps
+                                            whole ps, rounded down
+``rst_core_n`` to its synchronizer          one clk_core period          851.0 ps    769.0 ps
+Scan ports of chains 0 to 13, mode func     half a clk_core period       425.5 ps    384.5 ps
+==========================================  ===========================  ==========  ==========
+
+The boundary constraints for the chip top follow the same rules (period,
+uncertainty, core scan port budget and core reset bound). The scan mode
+constraints have no clk_core value and are shared.
+
+Every reset must still give clk_ring four cycles (20 ns). The minimum
+lengths of section 2.4 become those below, counted up to whole cycles as
+there.
+
+=============  =========  ==============================================
+Reset          Minimum    In cycles of each clock
+=============  =========  ==============================================
+rst_core_n     20.8 ns    27 clk_core, 13 clk_pix, 5 clk_ring
+rst_pix_n      20.2 ns    12 clk_pix, 27 clk_core, 5 clk_ring
+rst_ring_n     20.0 ns    4 clk_ring, 27 clk_core, 12 clk_pix
+=============  =========  ==============================================
+
+13.2 Timing budgets
+-------------------
+
+A path inside clk_core loses 82.0 ps of period and gains 2.4 ps of
+uncertainty, so its slack moves by -79.6 ps. A port keeps its external delay,
+so an AXI path loses the same 79.6 ps of internal budget. A crossing bound of
+one clk_core period loses 82.0 ps with no uncertainty credit, the pointer
+bound 65 ps, and a core scan port's budget of half a period 38.6 ps. The
+table gives each class's worst path on release 1.1's routed layout at SS,
+timed once under the release's constraints and once under the grade's
+(``make grade-path-classes``, run ``grade_budgets``), and the gain that the
+class needs for zero slack. Its figures differ from the release's path record
+by up to 0.2 ps, since they come from the layout's own extraction. Paths that
+touch a macro are estimates, because the SRAM views are typical only.
+
+=====================================================  ==========  ==========  ==========
+Path class (worst path)                                Release     At 769 ps   Gain
+                                                       1.1 (ps)    (ps)        needed (ps)
+=====================================================  ==========  ==========  ==========
+PIP scaler multipliers (``s4_chroma_weight`` to        +7.5        -72.1       72.1
+``s5_chroma_product``)
+Blender multiply-add (``pip_stage1`` to                +7.5        -72.0       72.0
+``base_stage2``)
+Overlay planes (group ready)                           +14.1       -65.5       65.5
+Main zoom multipliers (``s4_luma_weight`` to           +15.6       -64.0       64.0
+``s5_luma_product``)
+AXI R inputs (``m_axi_rid`` to ``read_error``)         +26.7       -52.9       52.9
+Read ports (``next_line_address``)                     +29.5       -50.1       50.1
+Frame control (cycle counter carry)                    +41.9       -37.7       37.7
+QoS arbiter (credit update)                            +66.2       -13.4       13.4
+Clock gate enables, every gate on clk_core (worst:     +89.3       +9.7        none
+line-buffer gate)
+Burst-buffer write path, with its offset (estimate)    +103.3      +23.7       none
+Scan ports of chains 0 to 13                           +107.8      +69.2       none
+FIFO word into ``pix_data`` (one-period bound)         +160.1      +78.1       none
+AXI outputs, AR and RREADY                             +199.2      +119.6      none
+Line-buffer read through the bank mux (estimate)       +272.1      +192.4      none
+clk_pix to clk_core (pixel shadow, one-period bound)   +462.7      +380.7      none
+Gray pointers into their synchronizers                 +510.4      +445.4      none
+clk_core to clk_ring (counter words)                   +629.7      +547.7      none
+clk_ring to clk_core (clear toggle)                    +688.0      +606.0      none
+``rst_core_n`` to its synchronizer                     +693.5      +611.5      none
+=====================================================  ==========  ==========  ==========
+
+The first eight classes need 13 to 72 ps. The multipliers of the PIP scaler,
+the blender and the main zoom, and the overlay planes' group logic, need
+about 65 to 72 ps, some 10% of their data path. The grade aims at about 10 ps
+of setup in hand at the flow's own extraction, so the largest gain planned is
+about 82 ps, and the clock gate enables need a few ps as well.
+
+The AXI R decode is the hardest class for its length. It needs about 53 ps
+(63 ps with the margin) of a 399 ps path, within the 345.9 ps that the
+400 ps input delay leaves of the period after uncertainty. The pin wire from
+the north edge, the port driver and the flop's setup do not speed up with
+SLVT, so the gates between them must lose well over 16%. Port registers stay
+outside the skew schedule, so the layout's only levers are the Vt swap,
+sizing and the capture register's place near the R pins. If these fall
+short, the path stays open, and the RTL change that closes it is a register
+on ``m_axi_rid`` ahead of the decode, which delays the error flag by one
+cycle.
+
+13.3 Threshold voltages
+-----------------------
+
+Synthesis maps to RVT and LVT as for the release, and the clock trees are
+built from LVT buffers alone. The grade's flow also loads the SLVT libraries,
+and its repair may swap any cell on a path that misses, a flop included,
+after placement, after the clock tree or in the routed ECO stage. The cones that are expected to take SLVT are
+the eight classes above that need a gain: the multiplier and adder trees of
+the PIP scaler, the blender and the main zoom, the overlay group logic, the
+AXI R decode, the read ports' address adders and the frame counters. A swap
+from LVT to SLVT takes about 15 to 20% off a gate's delay at SS, enough for
+the 82 ps on a 600 to 700 ps data path. Only the cells on paths that miss are
+swapped, not whole cones. The first placement at 769 ps, with release 1.1's
+floorplan and the same repair, swapped 4,857 cells (5.1% of 95,079) and
+missed by 71.5 ps on 18 endpoints (run ``grade_place_769``). Counting the
+swaps still to come after the clock tree, the share is expected below 10%,
+against the specification's 35%. The own check ``slvt_share`` measures it on
+the routed layout, and a share near the limit would call for a script that
+keeps SLVT to the failing cones and returns the rest to LVT. At TT an SLVT cell leaks about ten times as much as its LVT twin and a
+hundred times as much as its RVT one (``INVx2``: 10.1 nW, 0.97 nW and
+0.10 nW), so the block's leakage rises with the share and is reported beside
+release 1.1's.
+
+13.4 Clock tree and skew schedule
+---------------------------------
+
+The clock trees are built as for the release, with LVT buffers, and the
+insertion delay is expected near release 1.1's (347 ps at SS on clk_core).
+The schedule keeps its two groups and their offsets, since both still pay
+for the macros' 50 ps input hold at FF, which does not depend on the period.
+The offsets' cost (about 58 ps of setup into the macros at SS) stays as it
+is, while the slack it leaves falls with the period: the burst-buffer write
+path keeps an estimated +23.7 ps with its -60 ps offset at 769 ps, and the
+line-buffer clock gate's enable +9.7 ps. No group is added, because none of
+the classes that need a gain ends at a macro, and an earlier clock on a
+multiplier's launch or a later one at its capture would move the miss to the
+next stage of the same pipeline.
+
+13.5 Hold, power and IR drop
+----------------------------
+
+Hold does not depend on the period, but SLVT cells on a short path are faster
+at FF, so hold is repaired at FF after the clock tree with 5 ps of margin and
+again in the routed ECO stage with 10 ps, as for the release. The ECO stage
+repairs setup before hold, so a cell swapped to SLVT there is covered by the
+hold repair that follows. The hold-buffer
+share is expected near release 1.1's 2.0%, against 7%.
+
+Dynamic power scales with the clk_core frequency, by 1.3 / 1.175 = 1.106 for
+clk_core's share. Scaling the whole of release 1.1's 166.5 mW in the
+workload at TT gives 184.2 mW, an upper bound, and the SLVT leakage adds
+about 0.1 mW at TT (some 7,000 cells at about 10 nW). The macros are taken at 4.43 mW
+(256 x 128) and 3.32 mW (64 x 256), their 1.175 GHz figures scaled with the
+clock. Static IR drop follows the current, so release 1.1's 1.38% (VDD) and
+1.24% (VSS) are expected to become about 1.5% and 1.4%, within 2.5%, on the
+same grid.
+
+13.6 Floorplan
+--------------
+
+The floorplan, the macro placement, the pin order, the power grid and the
+scan plan (sixteen chains, one domain each) are release 1.1's. The die is
+283.986 x 228.15 um.

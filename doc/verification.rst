@@ -871,3 +871,54 @@ The following is not checked by the mute test.
   placed in active lines of a busy frame, which is taken as mid-traffic.
 * Other rasters than ``traffic``, other ``LANES`` and case pictures under mute.
   The lead trials use ring offsets of 0 and 1 cycle only.
+
+8. Speed Grade 1.3 GHz
+======================
+
+Release 1.2 is release 1.1's RTL implemented again at clk_core 769 ps
+(specification section 13). Its testbench is release 1.1's patched bench,
+unchanged, and its sign-off configuration runs the same twelve runs on the
+grade's netlists.
+
+8.1 Clocks of the Runs
+----------------------
+
+The sign-off command appends ``+period_ns=0.769``, the clk_core period, to
+every run. The testbench derives all three clocks from that one figure, in
+the release's ratio, so a run at 0.769 ns drives clk_pix at 1.521 ns and
+clk_ring at 4.518 ns. Eleven runs take these clocks. The ``registers`` run
+names ``+period_ns=0.851`` ahead of the appended one, and the bench takes the
+first, so it runs at the release's clocks and gives clk_pix and clk_ring their
+stated periods. The table lists the clocks that the runs apply.
+
+=====================  ============  ============  ============
+Runs                   clk_core      clk_pix       clk_ring
+=====================  ============  ============  ============
+Eleven runs            0.769 ns      1.521 ns      4.518 ns
+``registers``          0.851 ns      1.6835 ns     5.0 ns
+=====================  ============  ============  ============
+
+The workload run measures 3.00 pixels per core cycle at 0.769 ns, against the
+goal of 2.85.
+
+8.2 Runs of the Grade's Configuration
+-------------------------------------
+
+The grade's function checks pass in its whole sign-off (run
+``grade_signoff``): the twelve runs, line and branch coverage of 100% and
+100%, and the mutant check with the same draw as release 1.1, 27 of 30 and 19
+of 20 by the main bench alone, with the survivors of section 6.1. The twelve
+runs also pass on the grade's synthesized and routed netlists (``gatesim``).
+
+8.3 Not Checked
+---------------
+
+* No run applies the grade's own clock pair, clk_core at 769 ps with clk_pix
+  at 1,683.5 ps. The locked testbench scales every clock with
+  ``+period_ns``, so the runs keep the release's ratio of 1.978 pixel
+  periods per core period, against 2.189 in the grade. The crossings are
+  built for any ratio (Gray pointers, toggles and levels through
+  synchronizers), but the FIFO's fill and the underflow cases at the grade's
+  ratio are not simulated.
+* The grade's minimum reset lengths (27 clk_core cycles, specification
+  section 13.1) are exercised by ``reset_min`` only in the scaled clocks.

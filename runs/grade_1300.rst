@@ -1,0 +1,172 @@
+.. ============================================================================
+.. grade_1300.rst
+.. 1.3 GHz grade of release 1.1, runs that decided it
+.. ============================================================================
+
+=================================
+1.3 GHz Grade (Release 1.2) Runs
+=================================
+
+1. Method
+=========
+
+The grade is release 1.1's RTL (release 1.0's RTL with ``eco/mute.patch``,
+applied by make to ``build/eco/src``) synthesized, placed, clocked and routed
+again with clk_core at 769 ps (Orizaba-VMF Block Specification, section 13).
+Its constraints are the release's with the clk_core period line changed, made
+by ``make grade-sdc``. The flow is the release's, with the settings of
+``grade1300/config.mk``: release 1.0's floorplan, macro placement, pin order,
+power grid, scan plan, clock-tree settings, skew schedule and margins, and
+the SLVT libraries loaded beside RVT and LVT so that repair can swap to them.
+Every stage runs at 8 threads in ``build/g1300`` and saves its database. The
+figures below come from the working tree at commit bc796d4, whose layout is
+the one that the grade's sign-off judged.
+
+2. Budgets (run grade_budgets)
+==============================
+
+``make grade-path-classes`` timed release 1.1's routed layout at SS with its
+extracted parasitics, once under the release's constraints and once under the
+grade's. Its table of worst paths by class is the budget table of the
+specification, section 13.2. Eight classes miss at 769 ps, and the worst
+three are these.
+
+.. code-block:: text
+
+   class                       slack_ps  startpoint -> endpoint
+   core_u_pip_scaler              -72.1  u_pip_scaler.s4_chroma_weight[0][3] -> s5_chroma_product[1][0][14]
+   core_u_blender                 -72.0  u_blender.g_lane[2].pip_stage1[1] -> base_stage2[9]
+   core_u_overlay                 -65.5  u_frame_control.group_next[20] -> u_overlay0.group_ready
+
+3. First Placement at 769 ps (run grade_place_769)
+==================================================
+
+Synthesis of the patched RTL at 769 ps (``make grade-synth``) gave 86,372
+cells in RVT and LVT, 38,325 um2, in 12 s. Floorplan and placement took 56 s.
+With SLVT loaded, the placement's repair swapped 4,857 cells to SLVT (5.1%).
+The placed design missed by 71.5 ps on 18 clk_core endpoints with ideal
+clocks (release 1.0 at 851 ps: -20.4 ps on one). The trial global route found
+194 gcell edges over the adjusted capacity, each with free tracks. The classes
+on the placed database (``make grade-place-classes``) are given below for
+those that missed.
+
+=======================  ==========  ====================================================
+Class                    Slack (ps)  Worst path
+=======================  ==========  ====================================================
+Main zoom                -71.5       ``cfg_width[2]`` to ``s3_chroma_second[1][1]``, a
+                                     full adder driving 6.4 fF with 245 ps of slew
+PIP scaler               -18.6       ``s2_pixel[2][1]`` to ``s3_luma_second[2][3]``
+AXI read manager         -12.7       ``skid_head`` to ``m_axi_rready``
+Blender                  -7.2        ``overlay1_stage3[10]`` to ``base_stage4[14]``
+Overlay planes           -6.6        ``group_next[21]`` to ``u_overlay0.group_ready``
+=======================  ==========  ====================================================
+
+Every miss was a weak cell on a long wire or an unswapped gate, which the
+repair after the clock tree resizes and swaps, so the run went on to the
+clock tree unchanged. Release 1.0 had taken its -20.4 ps to +9.6 ps there.
+
+4. Clock Tree, Vt Swap and Hold (run grade_cts)
+===============================================
+
+The tree builder met the schedule at the first try. Repair on the built tree
+then found 85 setup misses, the worst -296.0 ps at the enable of the
+line-buffer clock gate copy, and closed them in one pass of sizing and swaps.
+
+.. code-block:: text
+
+   cts_schedule: line_buffers     clk_core   slow   342.5  278.5  285.2  -61.7  -60.0
+   cts_schedule: line_buffers     clk_core   fast   207.2  166.9  174.3  -37.8  -36.0
+   cts_schedule: burst_buffers    clk_core   slow   342.5  283.4  285.0  -58.4  -60.0
+   cts_schedule: burst_buffers    clk_core   fast   207.2  159.5  160.7  -47.1  -47.0
+   [INFO RSZ-0051] Resized 13427 instances: 2240 up, 0 up match, 1446 down, 9741 VT
+   [INFO RSZ-0032] Inserted 2361 hold buffers.
+
+The repair's figures beside release 1.0's are given below.
+
+=====================================  ==============  ==============
+After the clock tree                   Release 1.0     Grade
+=====================================  ==============  ==============
+Setup before repair, SS                -235.7 ps       -296.0 ps
+Setup misses                           15              85
+Cells resized (of them Vt swaps)       10,907 (6,973)  13,427 (9,741)
+Setup after repair, SS (estimate)      +9.6 ps         +8.3 ps
+Hold misses at FF, func                679             871
+Hold buffers, func                     2,245           2,361
+Hold buffers, scan shift session       70              70
+=====================================  ==============  ==============
+
+The release's Vt swaps went from RVT to LVT. The grade's also reach SLVT.
+
+5. Routing and ECO Stage (run grade_routed)
+===========================================
+
+Global routing left 2 gcell edges over the adjusted capacity, each with free
+tracks, and detailed routing ended with 0 violations. The routed ECO stage
+(``flow/eco.tcl``, 10 ps hold margin at FF) found no setup miss and 43 hold
+endpoints under its margin, all scan inputs of neighbouring flops, and
+mended them with 40 hold buffers on 94 rerouted nets.
+
+.. code-block:: text
+
+   Before the ECO (setup margin 0 ps, hold margin 10 ps)
+   scene        setup_ps    below    hold_ps    below  worst hold endpoint
+   func_slow        16.5        0       19.9        0  u_pip_scaler.s5_chroma_product[0][1][8]$_DFF_P_/SI
+   func_fast       172.6        0        7.5       43  u_blender.g_lane[2].base_stage2[4]$_DFF_P_/SI
+   After the ECO, 94 nets routed again
+   func_slow        16.5        0       25.6        0  u_axi_read_manager.m_axi_araddr[35]$_SDFFE_PP0P_/SI
+   func_fast       172.6        0       10.0        0  u_blender.g_lane[1].overlay1_stage2[3]$_DFF_P_/SI
+
+The whole flow from the netlist to the final report took about three
+minutes. The routed layout's classes (``make grade-path-classes``) all pass,
+the tightest being the blender (+17.4 ps), the main zoom (+18.9 ps), the PIP
+scaler (+21.1 ps), the overlay planes (+21.9 ps) and the AXI R decode
+(+30.9 ps), so no class needed a second attempt.
+
+6. Checks on the Routed Grade
+=============================
+
+The own checks (``make grade-own-checks``) pass, with the clock slew checks
+not applicable because the constraints set no clock-path transition limit.
+
+=================  ============================================================
+Check              Result
+=================  ============================================================
+hold_buffer_area   3,732 hold buffers, 309.0 of 15,123.2 um2, 2.04% (under 7%)
+slvt_share         6,883 of 96,825 cells, 7.11% (at most 35%)
+outline            die 283.986 x 228.150 um, aspect 1.245, utilization 66.4%
+clock_tree_slow    clk_core insertion 350.5 ps, skew 18.6 ps, worst offset miss
+                   3.9 ps
+clock_tree_fast    clk_core insertion 214.7 ps, skew 17.0 ps, worst offset miss
+                   1.6 ps
+xcheck_rtl         0 outputs unknown after reset
+xcheck_netlist     0 outputs unknown after reset
+=================  ============================================================
+
+The SLVT cells are mostly inverters (1,942), scan flops (656), OR, AND and AO
+gates and full adders on the arithmetic of the lanes. Of the 465 port buffers
+that placement first inserted in SLVT, 2 remain in SLVT. The leakage at TT
+(``make grade-leakage``, default activity) is given below beside release
+1.1's.
+
+==================  =============  =============
+Leakage at TT       Release 1.1    Grade
+==================  =============  =============
+Standard cells      26.5 uW        95.2 uW
+SRAM macros         2,320.2 uW     2,320.2 uW
+Total               2,346.3 uW     2,415.0 uW
+==================  =============  =============
+
+The macros' leakage comes from their typical view and is an estimate. The
+scan shift (``make grade-scan-shift``) passes all 16 chains, 19,700 flops in
+3,344 cycles. The routed netlist is equivalent to release 1.1's RTL through
+the grade's synthesis (``make grade-equiv``: RTL step 60 s, routed step 4 s,
+register by register). The views' read-back (``make grade-views-check``)
+passes, with every model slack from 30 ps below to 15 ps above the block's.
+
+7. Sign-off
+===========
+
+Sign-off's timing checks on this layout
+(``signoff run signoff/orizaba_vmf_1300.toml --only slack,electrical,clocks``)
+passed: slack 36 of 36, electrical 13 of 13, clocks 22 of 22, with setup
++24.2 ps at SS and hold +8.8 ps at FF.
