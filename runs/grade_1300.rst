@@ -163,10 +163,58 @@ the grade's synthesis (``make grade-equiv``: RTL step 60 s, routed step 4 s,
 register by register). The views' read-back (``make grade-views-check``)
 passes, with every model slack from 30 ps below to 15 ps above the block's.
 
-7. Sign-off
-===========
+7. Sign-off (runs grade_signoff_timing and grade_signoff)
+=========================================================
 
 Sign-off's timing checks on this layout
 (``signoff run signoff/orizaba_vmf_1300.toml --only slack,electrical,clocks``)
-passed: slack 36 of 36, electrical 13 of 13, clocks 22 of 22, with setup
-+24.2 ps at SS and hold +8.8 ps at FF.
+passed first: slack 36 of 36, electrical 13 of 13, clocks 22 of 22, with
+setup +24.2 ps at SS and hold +8.8 ps at FF. The whole sign-off
+(``make grade-signoff``, 24 minutes) then passed 29 checks and failed three.
+
+.. code-block:: text
+
+   FAIL  power        3 of 5 items passed, 950 s
+           fail period/clk_pix: the workload test=workload runs clk_pix at 1.5213 ns, and the mode func signs it off at 1.6835 ns; pass the bench that period in power.workload
+           fail period/clk_ring: the workload test=workload runs clk_ring at 4.5182 ns, and the mode func signs it off at 5 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed, 950 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL orizaba_vmf_1300 (not signed off): 29 passed; failed: power, ir, record; not applicable: antenna, levels
+
+``record`` fails because the grade's figures are not yet in
+``runs/signoff.csv``, which a whole run with ``--record`` writes. ``power``
+needs a workload that runs clk_core at its period and no clock faster than
+its own. The locked testbench takes one figure, ``+period_ns``, and derives
+clk_pix and clk_ring from it in the release's ratio (1.978 and 5.875 core
+periods), so the three ways to run it all fail the rule:
+
+==============================  ============  ============  ============  ==============
+Workload                        clk_core      clk_pix       clk_ring      Rule
+==============================  ============  ============  ============  ==============
+At the grade (as run)           0.769 ns      1.5213 ns     4.5182 ns     pixel and ring
+                                                                          clocks too fast
+At the release's clocks         0.851 ns      1.6835 ns     5.0 ns        clk_core 10.7%
+                                                                          slow
+Any other ``+period_ns``        either of the above faults, since the ratio is fixed
+==============================  ==============================================================
+
+The bench has no other clock setting, and it is locked, so ``power`` and
+``ir``, which needs the workload's power, stay in ``signoff/pending``. The
+layout plays no part in this. The power that sign-off computed from the
+workload as run is 185.0 mW with the macros' stated power, an estimate with
+the pixel and ring domains 10.7% fast, against release 1.1's 166.5 mW.
+``make grade-ir-estimate`` stands in for the drop with that power: VDD
+1.58% and VSS 1.42% against 2.5%. It read 13% above the sign-off's drop on
+release 1.0 (``runs/supply_grid.rst``). Given a limit of 1.5%, the same
+target fails on VDD, as it should.
+
+8. Not Checked
+==============
+
+* Power and static drop by the sign-off command, as above.
+* No run applies the grade's clock ratio (verification plan, section 8.3).
+* The SRAM views are typical only, so every path that touches a macro, the
+  macro leakage and the macros' share of power are estimates.
+* No second attempt at any path class was needed, so the fallbacks of the
+  plan (a cone script for SLVT, a register ahead of the AXI R decode) were
+  not tried.

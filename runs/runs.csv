@@ -39,3 +39,11 @@ signoff_eco_electrical,2026-12-26,ff05d1d,sign-off,3,,,14.6,,9.5,,,"--only elect
 signoff_clean_clone_1.1,2026-12-26,ff05d1d,sign-off,3,85852,14911.9,14.6,,9.5,,0,"make signoff ECO_SIGNOFF_FLAGS=--record from a fresh clone: release 1.0 SIGNOFF PASS (30 pass), routed gate, own checks, scan shift and routed equivalence pass; then the ECO's configuration SIGNOFF PASS (30 pass, lock not applicable in the clone, figures recorded), frozen held with 165 cells added and 333 nets rerouted, routed gate, own checks, scan shift (19,700 flops) and routed equivalence pass; 81 min; both layouts bit-identical to the working tree's"
 release_1.1,2026-12-26,8200ff3,release,3,85852,14911.9,14.6,,9.5,,0,"signoff --release of the ECO's configuration in the working tree on the layout and views of the clean clone of ff05d1d, locked limits and release 1.0's RTL compared: SIGNOFF PASS orizaba_vmf_eco, 32 pass, nothing pending, frozen held, record 17 of 17, mutants by the main bench 27/30 and 19/20; 25 min"
 ci_clean_clone_1.1,2026-12-26,b1b2a64,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 25 min 45 s: release 1.0's steps as before, then the patched model's tests, the ECO's function checks, the mute run failing on 1.0 and passing on 1.1, the ECO through incremental routing and final, its routed gate, equivalence, scan shift (19,700 flops) and early sign-off"
+grade_budgets,2026-12-26,bc796d4,analysis,3,,,,,,,,"make grade-path-classes on release 1.1's routed layout under the release's and the grade's constraints: eight clk_core classes miss at 769 ps, worst PIP scaler -72.1 ps, blender -72.0 ps, overlay -65.5 ps, AXI R -52.9 ps (specification section 13.2)"
+grade_place_769,2026-12-26,bc796d4,placement,3,86372,38325.1,-71.5,-435.4,,194,,"synthesis of release 1.1's RTL at 769 ps (12 s), floorplan and placement 56 s, SLVT loaded: 4,857 cells swapped (5.1%), 18 failing endpoints with ideal clocks, worst main zoom; 194 gcell edges over the adjusted capacity, all with free tracks"
+grade_cts,2026-12-26,bc796d4,clock tree,3,,,8.3,,5.3,,,"schedule met at once (-61.7/-37.8 and -58.4/-47.1 ps); repair from -296.0 ps on 85 endpoints: 13,427 resized of which 9,741 Vt swaps, 2,361 hold buffers, 70 more in the scan session; estimated parasitics"
+grade_routed,2026-12-26,bc796d4,final,3,96825,15123.2,16.5,0,10.0,2,0,"routed ECO stage: 40 hold buffers on 94 nets for 43 scan inputs under 10 ps; own checks pass (insertion 350.5/214.7 ps, skew 18.6/17.0 ps, offsets within 3.9 ps, hold buffers 2.04%, SLVT 7.11%); scan shift 16 chains; equivalence to release 1.1's RTL proved; standard-cell leakage at TT 95.2 uW against 26.5 uW"
+grade_views,2026-12-26,bc796d4,views,3,,,,,,,,"make grade-views and grade-views-check: abstract equal to release 1.1's but for the SLVT implant layers, model port slack within 30 ps below to 15 ps above the block's; AXI inputs +27.8 ps"
+grade_signoff_timing,2026-12-26,bc796d4,sign-off,3,,,24.2,,8.8,,,"--only slack,electrical,clocks: 36 of 36, 13 of 13, 22 of 22 (clocks 20 min)"
+grade_signoff,2026-12-26,bc796d4,sign-off,3,86354,15123,24.2,,8.8,,0,"whole sign-off of the grade's configuration in the working tree: SIGNOFF FAIL, 29 passed, failed power and ir (the workload runs clk_pix at 1.5213 ns and clk_ring at 4.5182 ns, since the locked bench scales every clock) and record (no rows yet); mutants 27/30 and 19/20, coverage 100/100, gatesim 24/24, frozen held; 24 min"
+grade_ir_estimate,2026-12-26,f6134f0,drop estimate,3,,,,,,,,"make grade-ir-estimate with the grade sign-off's instance power and the grade's macro power: 185.0 mW, VDD 1.58%, VSS 1.42% against 2.5%; fails as it should at a limit of 1.5%"

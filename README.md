@@ -33,6 +33,18 @@ passed` (run `release_1.1`, `runs/eco_mute.rst`). Its views are those of
 `make eco-views`, with the abstract and timing models kept in `eco/views/`
 (integration notes, section 12).
 
+Release 1.2 is planned as the 1.3 GHz grade of release 1.1: the same RTL,
+synthesized, placed, clocked and routed again with clk_core at 769 ps on the
+same outline, pins and pin order, so that the chip top takes either grade
+into the same slot (specification section 13, integration notes section
+13). It is not signed off. Its whole sign-off passes every check but `power`
+and `ir`, which stay in `signoff/pending`: the locked testbench derives the
+pixel and ring clocks from the core period in the release's ratio, so no
+workload can run clk_core at 769 ps with clk_pix and clk_ring at their
+rates, as the power check requires. The project's drop estimate stands in
+for both (`make grade-ir-estimate`, 1.58% VDD and 1.42% VSS against 2.5%).
+No release run of the grade can pass while the two rows are open.
+
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
@@ -107,6 +119,37 @@ layout both groups pay for it, and the read paths that the first schedule
 also named keep over 200 ps of setup without an offset
 (`runs/timing_paths.rst`).
 
+### 1.3 GHz grade (planned release 1.2)
+
+The grade's targets on its own layout are given below, from its whole
+sign-off in the working tree at commit bc796d4 (run `grade_signoff`), its
+own checks (run `grade_routed`) and `runs/grade_1300.rst`. The tables of
+releases 1.0 and 1.1 above are unchanged.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk_core period | 769 ps (1.3 GHz), uncertainty 23.1 ps | met | sign-off `slack` |
+| Setup slack, both modes, SS | at least 0 | +24.2 ps | sign-off `slack`, goal |
+| Hold slack, both modes, FF | at least 5 ps | +8.8 ps | sign-off `slack`, goal |
+| Ports, pins, pin order, outline | release 1.1's | unchanged | sign-off `frozen` |
+| Die area | at most 64,792 um2 | 64,791 um2 | sign-off goal, own check `outline` |
+| Throughput, pixels per core cycle | at least 2.85 | 3.00 | sign-off goal, `+test=workload` |
+| clk_core insertion delay, SS / FF | at most 380 ps | 350.5 / 214.7 ps | own check `clock_tree` |
+| clk_core skew outside the schedule, SS / FF | at most 60 ps | 18.6 / 17.0 ps | own check `clock_tree` |
+| Schedule offsets, SS / FF | within 15 ps of -60 / -36 and -60 / -47 ps | worst miss 3.9 / 1.6 ps | own check `clock_tree` |
+| Hold buffers | under 7% of cell area | 2.04% (3,732 buffers) | own check `hold_buffer_area` |
+| SLVT cells | at most 35% | 7.11% (6,883 of 96,825) | own check `slvt_share` |
+| Standard-cell leakage, TT | none (release 1.1: 26.5 uW) | 95.2 uW | `make grade-leakage` |
+| Power, workload, TT | none | 185.0 mW, estimate at scaled pixel and ring clocks | sign-off `power` open, `signoff/pending` |
+| Static IR drop | at most 2.5% per rail | estimate 1.58% VDD, 1.42% VSS | `make grade-ir-estimate`; sign-off `ir` open |
+| Router violations | 0 | 0 | flow, sign-off `routing`, `drc` |
+| Line and branch coverage | at least 90% | 100% / 100% | sign-off `coverage` |
+| Mutants caught, main bench | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Gate-level simulation | every run | 24 of 24 | sign-off `gatesim` |
+| Scan shift, final netlist | every chain | 16 of 16 chains, 19,700 flops | `make grade-scan-shift` |
+| Equivalence, routed netlist to release 1.1's RTL | proved | equivalent | `make grade-equiv` |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `power` and `ir` open, `record` before the recorded run | `grade_signoff` |
+
 ## Status
 
 RTL freeze is declared at commit 881de6c, the last commit to change `rtl/`.
@@ -118,7 +161,7 @@ review or a failing test.
 Closed: the specification, the reference model, the RTL, the testbench, the
 constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
-hand-off views and the whole sign-off. `signoff/pending` is empty.
+hand-off views and the whole sign-off of releases 1.0 and 1.1.
 
 Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
 1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
@@ -127,7 +170,19 @@ scripts, the make include and the committed views, with its sign-off
 configuration in `signoff/orizaba_vmf_eco.toml`. The locked files now hold
 release 1.0's RTL, which sign-off's `lock` check compares with `rtl/`.
 
-Open: nothing that sign-off judges. The known weaknesses (typical-only SRAM
+The 1.3 GHz grade leaves releases 1.0 and 1.1 as they are. Its constraints
+are the release's with the clk_core period line changed, made by make in
+`build/g1300/constraints`, and the release's constraints give the same timing
+as before (both layouts and their views rebuild bit-identical). The grade
+lives under `grade1300/` with its configuration in
+`signoff/orizaba_vmf_1300.toml`. The testbench, the test cases and the
+mute patch are now locked as well.
+
+Open: the 1.3 GHz grade's `power` and `ir` (`signoff/pending`), which the
+locked testbench's clocks leave open, so the grade is not signed off and
+release 1.2 is not made. Releases 1.0 and 1.1 have nothing open. The grade's
+untested clock ratio is listed in the verification plan, section 8.3. The
+known weaknesses (typical-only SRAM
 views, macro power from the specification, equivalence with `scan_en` held
 at 0, scan-input hold against the port budget rather than a tester arrival,
 one mutant survivor with a written argument, the second bench not counting at
@@ -150,6 +205,7 @@ changed netlist, in `runs/eco_mute.rst` section 7.
 | `flow/` | floorplan, pin order, power grid, scan, placement, ECO, views and check scripts |
 | `views/` | committed abstract LEF and timing models (generated by `make views`) |
 | `eco/` | display mute ECO: patch, ECO scripts, make include, its design description and views |
+| `grade1300/` | 1.3 GHz grade: flow settings, make include, design description, path-class and leakage scripts, views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific make includes, synthesis script and versions |
@@ -173,20 +229,29 @@ the ones just built. For the display mute ECO it then runs the patched
 model's tests, the function checks of the ECO's configuration, the mute run
 against release 1.0, the ECO through its incremental routing and final stage,
 the routed-layout gate, the proof that the ECO's netlist equals the patched
-RTL, the scan shift of the ECO's netlist and the ECO's early sign-off. Each
-own check, and the equivalence proof, is also seen to fail on a bad input. `make model` runs the Murphi models of the read path
+RTL, the scan shift of the ECO's netlist and the ECO's early sign-off. CI
+runs the 1.3 GHz grade beside these in a second make (`make grade-ci`): the
+grade's bench at its clocks, its flow through detailed routing, the
+routed-layout gate, the proof that its routed netlist equals release 1.1's
+RTL, and its early sign-off. Each own check, and the equivalence proof, is
+also seen to fail on a bad input. `make model` runs the Murphi models of the read path
 (it needs the Debian package `rumur`).
 
 Outside CI:
 
 | Command | Result |
 |---|---|
-| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`), so that one run gives both verdicts |
+| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`) and the 1.3 GHz grade (`make grade-signoff`), so that one run gives the three verdicts |
 | `make release` | layout and views, then the sign-off's release run of release 1.0, with nothing allowed open |
 | `make eco-release` | the ECO's layout and views, then the release run of release 1.1 |
 | `make eco-logic`, `eco-repair`, `eco-final`, `eco-gds` | the ECO's stages on release 1.0's final database (`runs/eco_mute.rst`) |
 | `make eco-equiv`, `eco-scan-shift`, `eco-own-checks`, `eco-route-gate`, `eco-early` | the ECO's equivalence, scan shift, own checks, routed-layout gate and early sign-off |
 | `make eco-views`, `eco-views-check`, `eco-views-update` | the ECO's views, their read-back, and the copy into `eco/views/` |
+| `make grade-signoff` | the 1.3 GHz grade's layout, views, whole sign-off, routed-layout gate, own checks, scan shift, equivalence and drop estimate (part of `make signoff`) |
+| `make grade-synth`, `grade-place`, `grade-cts`, `grade-final`, `grade-gds` | the grade's synthesis and layout stages in `build/g1300` (`runs/grade_1300.rst`) |
+| `make grade-path-classes`, `grade-place-classes` | worst setup path of each clk_core path class on a routed or placed layout |
+| `make grade-views`, `grade-views-check`, `grade-views-update` | the grade's views, their read-back, and the copy into `grade1300/views/` |
+| `make grade-release` | the grade's layout and views, then its release run |
 | `make eco-mute-on-release` | the mute run of the patched bench on release 1.0's RTL (must fail) and on the patched RTL (must pass) |
 | `make views` | hand-off views in `build/views/` (see `doc/integration.rst` section 8); `make views-update` copies the abstract and models into `views/` after a layout change |
 | `make timing-paths` | worst paths by clock and mode, and the scheduled groups with and without their offsets |
