@@ -142,6 +142,20 @@ xcheck_rtl         0 outputs unknown after reset
 xcheck_netlist     0 outputs unknown after reset
 =================  ============================================================
 
+The schedule's offsets measured by the clock-tree check on the routed
+layout, against the mean arrival of clk_core's 17,179 unscheduled sinks
+(340.8 ps at SS, 205.2 ps at FF), are given below in ps.
+
+=============  ================  ================  ============
+Group          Target SS / FF    Measured SS / FF  Difference
+=============  ================  ================  ============
+line_buffers   -60.0 / -36.0     -61.6 / -37.3     -1.6 / -1.3
+burst_buffers  -60.0 / -47.0     -56.1 / -45.4     +3.9 / +1.6
+=============  ================  ================  ============
+
+clk_pix has 223.4 ps of insertion at SS and 6.2 ps of skew, and clk_ring
+171.6 ps and 4.8 ps.
+
 The SLVT cells are mostly inverters (1,942), scan flops (656), OR, AND and AO
 gates and full adders on the arithmetic of the lanes. Of the 465 port buffers
 that placement first inserted in SLVT, 2 remain in SLVT. The leakage at TT
@@ -186,7 +200,7 @@ setup +24.2 ps at SS and hold +8.8 ps at FF. The whole sign-off
 needs a workload that runs clk_core at its period and no clock faster than
 its own. The locked testbench takes one figure, ``+period_ns``, and derives
 clk_pix and clk_ring from it in the release's ratio (1.978 and 5.875 core
-periods), so the three ways to run it all fail the rule:
+periods), so every way to run it fails the rule:
 
 ==============================  ============  ============  ============  ==============
 Workload                        clk_core      clk_pix       clk_ring      Rule
@@ -195,8 +209,10 @@ At the grade (as run)           0.769 ns      1.5213 ns     4.5182 ns     pixel 
                                                                           clocks too fast
 At the release's clocks         0.851 ns      1.6835 ns     5.0 ns        clk_core 10.7%
                                                                           slow
-Any other ``+period_ns``        either of the above faults, since the ratio is fixed
-==============================  ==============================================================
+==============================  ============  ============  ============  ==============
+
+Any other ``+period_ns`` gives one of these two faults, since the ratio is
+fixed.
 
 The bench has no other clock setting, and it is locked, so ``power`` and
 ``ir``, which needs the workload's power, stay in ``signoff/pending``. The

@@ -134,9 +134,9 @@ releases 1.0 and 1.1 above are unchanged.
 | Ports, pins, pin order, outline | release 1.1's | unchanged | sign-off `frozen` |
 | Die area | at most 64,792 um2 | 64,791 um2 | sign-off goal, own check `outline` |
 | Throughput, pixels per core cycle | at least 2.85 | 3.00 | sign-off goal, `+test=workload` |
-| clk_core insertion delay, SS / FF | at most 380 ps | 350.5 / 214.7 ps | own check `clock_tree` |
-| clk_core skew outside the schedule, SS / FF | at most 60 ps | 18.6 / 17.0 ps | own check `clock_tree` |
-| Schedule offsets, SS / FF | within 15 ps of -60 / -36 and -60 / -47 ps | worst miss 3.9 / 1.6 ps | own check `clock_tree` |
+| Insertion delay, SS / FF | at most 380 ps | clk_core 350.5 / 214.7 ps, clk_pix 223.4 / 140.2 ps, clk_ring 171.6 / 108.9 ps | own check `clock_tree` |
+| Skew outside the schedule, SS / FF | at most 60 ps | clk_core 18.6 / 17.0 ps, clk_pix 6.2 / 7.8 ps, clk_ring 4.8 / 5.1 ps | own check `clock_tree` |
+| Schedule offsets, SS / FF | within 15 ps | line buffers -61.6 / -37.3 ps, burst buffers -56.1 / -45.4 ps (targets -60 / -36 and -60 / -47) | own check `clock_tree` |
 | Hold buffers | under 7% of cell area | 2.04% (3,732 buffers) | own check `hold_buffer_area` |
 | SLVT cells | at most 35% | 7.11% (6,883 of 96,825) | own check `slvt_share` |
 | Standard-cell leakage, TT | none (release 1.1: 26.5 uW) | 95.2 uW | `make grade-leakage` |
