@@ -39,6 +39,7 @@ signoff_eco_electrical,2026-12-26,ff05d1d,sign-off,3,,,14.6,,9.5,,,"--only elect
 signoff_clean_clone_1.1,2026-12-26,ff05d1d,sign-off,3,85852,14911.9,14.6,,9.5,,0,"make signoff ECO_SIGNOFF_FLAGS=--record from a fresh clone: release 1.0 SIGNOFF PASS (30 pass), routed gate, own checks, scan shift and routed equivalence pass; then the ECO's configuration SIGNOFF PASS (30 pass, lock not applicable in the clone, figures recorded), frozen held with 165 cells added and 333 nets rerouted, routed gate, own checks, scan shift (19,700 flops) and routed equivalence pass; 81 min; both layouts bit-identical to the working tree's"
 release_1.1,2026-12-26,8200ff3,release,3,85852,14911.9,14.6,,9.5,,0,"signoff --release of the ECO's configuration in the working tree on the layout and views of the clean clone of ff05d1d, locked limits and release 1.0's RTL compared: SIGNOFF PASS orizaba_vmf_eco, 32 pass, nothing pending, frozen held, record 17 of 17, mutants by the main bench 27/30 and 19/20; 25 min"
 ci_clean_clone_1.1,2026-12-26,b1b2a64,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 25 min 45 s: release 1.0's steps as before, then the patched model's tests, the ECO's function checks, the mute run failing on 1.0 and passing on 1.1, the ECO through incremental routing and final, its routed gate, equivalence, scan shift (19,700 flops) and early sign-off"
+constraints_period_variable,2026-12-26,87d54a3,rebuild,3,,,,,,,,"clk_core period and what follows from it taken from one variable in the block and boundary constraints: synthesis, release 1.0's and 1.1's routed layouts and netlists and their committed views rebuild bit-identical (same checksums as before the change)"
 grade_budgets,2026-12-26,bc796d4,analysis,3,,,,,,,,"make grade-path-classes on release 1.1's routed layout under the release's and the grade's constraints: eight clk_core classes miss at 769 ps, worst PIP scaler -72.1 ps, blender -72.0 ps, overlay -65.5 ps, AXI R -52.9 ps (specification section 13.2)"
 grade_place_769,2026-12-26,bc796d4,placement,3,86372,38325.1,-71.5,-435.4,,194,,"synthesis of release 1.1's RTL at 769 ps (12 s), floorplan and placement 56 s, SLVT loaded: 4,857 cells swapped (5.1%), 18 failing endpoints with ideal clocks, worst main zoom; 194 gcell edges over the adjusted capacity, all with free tracks"
 grade_cts,2026-12-26,bc796d4,clock tree,3,,,8.3,,5.3,,,"schedule met at once (-61.7/-37.8 and -58.4/-47.1 ps); repair from -296.0 ps on 85 endpoints: 13,427 resized of which 9,741 Vt swaps, 2,361 hold buffers, 70 more in the scan session; estimated parasitics"
