@@ -1305,7 +1305,7 @@ abstracted, because a beat is written or discarded in the step that returns it.
 The 1.3 GHz grade serves the SoC's premium bin, in which the memory fabric,
 the AXI port and clk_core run at 1.3 GHz. It is release 1.1's RTL (release
 1.0's RTL with the display mute) implemented again from synthesis to GDS, and
-it is released as 1.2. The outline, the pins and the pin order are release
+it is planned as release 1.2. The outline, the pins and the pin order are release
 1.1's, so the chip top takes either grade into the same slot. The function,
 the register map and the cycle behaviour are those of release 1.1.
 
@@ -1365,8 +1365,9 @@ rst_ring_n     20.0 ns    4 clk_ring, 27 clk_core, 12 clk_pix
 A path inside clk_core loses 82.0 ps of period and gains 2.4 ps of
 uncertainty, so its slack moves by -79.6 ps. A port keeps its external delay,
 so an AXI path loses the same 79.6 ps of internal budget. A crossing bound of
-one clk_core period loses 82.0 ps with no uncertainty credit, the pointer
-bound 65 ps, and a core scan port's budget of half a period 38.6 ps. The
+one clk_core period loses 82.0 ps with no uncertainty credit and the pointer
+bound 65 ps. A core scan port's budget is half a period, so its slack moves
+by 41.0 ps less the 2.4 ps of uncertainty, -38.6 ps. The
 table gives each class's worst path on release 1.1's routed layout at SS,
 timed once under the release's constraints and once under the grade's
 (``make grade-path-classes``, run ``grade_budgets``), and the gain that the
