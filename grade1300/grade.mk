@@ -241,3 +241,14 @@ grade-ir-estimate: grade-final
 	  awk -v limit=$$limit '{ if ($$2 + 0 > limit + 0) bad = bad " " $$1 } \
 	    END { if (bad != "") { print "grade-ir-estimate: FAIL," bad " over " limit "%"; exit 1 } \
 	          print "grade-ir-estimate: PASS, both rails within " limit "%" }' $(GRADE_IR_REPORT)
+
+# Setup slack through each SLVT cell of the grade's layout at SS, in bins
+.PHONY: grade-slvt-slack
+grade-slvt-slack: grade-sdc
+	@mkdir -p $(GRADE_DIR)/checks
+	rm -f $(GRADE_DIR)/checks/slvt_slack.txt
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(GRADE_DEF) CHECK_SPEF=$(GRADE_RESULTS)/6_final.spef CHECK_CORNER=slow \
+	  CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_SDC=$(GRADE_SDC) SLVT_REPORT=$(abspath $(GRADE_DIR))/checks/slvt_slack.txt \
+	  $(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) grade1300/slvt_slack.tcl \
+	  > $(GRADE_DIR)/checks/slvt_slack.log 2>&1 || { tail -n 20 $(GRADE_DIR)/checks/slvt_slack.log; exit 1; }
+	@cat $(GRADE_DIR)/checks/slvt_slack.txt

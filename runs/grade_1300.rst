@@ -158,7 +158,23 @@ clk_pix has 223.4 ps of insertion at SS and 6.2 ps of skew, and clk_ring
 
 The SLVT cells are mostly inverters (1,942), scan flops (656), OR, AND and AO
 gates and full adders on the arithmetic of the lanes. Of the 465 port buffers
-that placement first inserted in SLVT, 2 remain in SLVT. The leakage at TT
+that placement first inserted in SLVT, 2 remain in SLVT. The repair swapped each
+cell when its path missed, and later repair and routing left most of them
+with slack to spare. The worst setup slack through each SLVT cell at SS on
+the routed layout (``make grade-slvt-slack``) is given below.
+
+=========================  ======
+Worst slack (ps)           Cells
+=========================  ======
+10 to 25                   145
+25 to 50                   1,596
+50 to 100                  3,284
+100 to 200                 1,569
+200 or more, or untimed    289
+=========================  ======
+
+No step returns such cells to LVT, so the share and the leakage below are
+higher than the paths need. The leakage at TT
 (``make grade-leakage``, default activity) is given below beside release
 1.1's.
 
@@ -231,6 +247,8 @@ target fails on VDD, as it should.
 * No run applies the grade's clock ratio (verification plan, section 8.3).
 * The SRAM views are typical only, so every path that touches a macro, the
   macro leakage and the macros' share of power are estimates.
+* A recovery step that returns SLVT cells with slack to spare to LVT was not
+  tried. About 1,858 SLVT cells keep over 100 ps of setup slack.
 * No second attempt at any path class was needed, so the fallbacks of the
   plan (a cone script for SLVT, a register ahead of the AXI R decode) were
   not tried.
