@@ -240,6 +240,21 @@ the pixel and ring domains 10.7% fast, against release 1.1's 166.5 mW.
 release 1.0 (``runs/supply_grid.rst``). Given a limit of 1.5%, the same
 target fails on VDD, as it should.
 
+``make signoff GRADE_SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+038e679 (run ``signoff_clean_clone_1.2``, 117 minutes) then rebuilt the three
+layouts, each bit-identical to the working tree's, and ended as follows. The
+grade's 14 figures were written to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS orizaba_vmf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS orizaba_vmf_eco: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF OPEN orizaba_vmf_1300 (not signed off): 28 passed; open: power, ir; not applicable: lock, antenna, levels, record
+   grade-ir-estimate: PASS, both rails within 2.5%
+
+The grade's routed gate, own checks, scan shift and routed equivalence
+passed in the same run, as did release 1.0's and the ECO's.
+
 8. Not Checked
 ==============
 

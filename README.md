@@ -37,8 +37,11 @@ Release 1.2 is planned as the 1.3 GHz grade of release 1.1: the same RTL,
 synthesized, placed, clocked and routed again with clk_core at 769 ps on the
 same outline, pins and pin order, so that the chip top takes either grade
 into the same slot (specification section 13, integration notes section
-13). It is not signed off. Its whole sign-off passes every check but `power`
-and `ir`, which stay in `signoff/pending`: the locked testbench derives the
+13). It is not signed off. `make signoff` from a clean checkout of commit
+038e679 gave SIGNOFF PASS for release 1.0 and for the ECO and `SIGNOFF OPEN
+orizaba_vmf_1300: 28 passed; open: power, ir` for the grade, with the grade's
+figures recorded (run `signoff_clean_clone_1.2`). `power` and `ir` stay in
+`signoff/pending`: the locked testbench derives the
 pixel and ring clocks from the core period in the release's ratio, so no
 workload can run clk_core at 769 ps with clk_pix and clk_ring at their
 rates, as the power check requires. The project's drop estimate stands in
@@ -121,9 +124,11 @@ also named keep over 200 ps of setup without an offset
 
 ### 1.3 GHz grade (planned release 1.2)
 
-The grade's targets on its own layout are given below, from its whole
-sign-off in the working tree at commit bc796d4 (run `grade_signoff`), its
-own checks (run `grade_routed`) and `runs/grade_1300.rst`. The tables of
+The grade's targets on its own layout are given below, from `make signoff`
+in a clean checkout of commit 038e679 (run `signoff_clean_clone_1.2`, whose
+figures are recorded in `runs/signoff.csv` and whose layout is bit-identical
+to that of commit bc796d4), its own checks (run `grade_routed`) and
+`runs/grade_1300.rst`. The tables of
 releases 1.0 and 1.1 above are unchanged.
 
 | Target | Limit | Measured | Run |
@@ -148,7 +153,7 @@ releases 1.0 and 1.1 above are unchanged.
 | Gate-level simulation | every run | 24 of 24 | sign-off `gatesim` |
 | Scan shift, final netlist | every chain | 16 of 16 chains, 19,700 flops | `make grade-scan-shift` |
 | Equivalence, routed netlist to release 1.1's RTL | proved | equivalent | `make grade-equiv` |
-| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, `power` and `ir` open, `record` before the recorded run | `grade_signoff` |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `power` and `ir` open | `signoff_clean_clone_1.2` |
 
 ## Status
 
