@@ -255,6 +255,15 @@ grade's 14 figures were written to ``runs/signoff.csv``.
 The grade's routed gate, own checks, scan shift and routed equivalence
 passed in the same run, as did release 1.0's and the ECO's.
 
+The release run of the grade's configuration (``make grade-release``, run
+``release_run_1.2``) on the same layout, with the locked files compared,
+passed 30 checks, ``record`` (16 of 16) and ``lock`` among them, and failed
+``power`` and ``ir`` alone, so release 1.2 is not made.
+
+.. code-block:: text
+
+   SIGNOFF FAIL orizaba_vmf_1300 (not signed off): 30 passed; failed: power, ir; not applicable: antenna, levels
+
 8. Not Checked
 ==============
 

@@ -50,3 +50,4 @@ grade_signoff,2026-12-26,bc796d4,sign-off,3,86354,15123,24.2,,8.8,,0,"whole sign
 grade_ir_estimate,2026-12-26,f6134f0,drop estimate,3,,,,,,,,"make grade-ir-estimate with the grade sign-off's instance power and the grade's macro power: 185.0 mW, VDD 1.58%, VSS 1.42% against 2.5%; fails as it should at a limit of 1.5%"
 ci_clean_clone_1.2,2026-12-26,fbf8d41,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 26 min 47 s: make ci as before, with the 1.3 GHz grade beside it (bench at its clocks, flow through detailed routing, routed gate, equivalence to release 1.1's RTL, early sign-off); the grade's layout bit-identical to the working tree's"
 signoff_clean_clone_1.2,2026-12-26,038e679,sign-off,3,86354,15123.2,24.2,,8.8,,0,"make signoff GRADE_SIGNOFF_FLAGS=--record from a fresh clone, 117 min: SIGNOFF PASS orizaba_vmf (30 passed), SIGNOFF PASS orizaba_vmf_eco (31 passed), SIGNOFF OPEN orizaba_vmf_1300 (28 passed, open power and ir, figures recorded); every routed gate, own checks, scan shift and routed equivalence pass for the three, and the grade's drop estimate passes (VDD 1.58%, VSS 1.42%); all three layouts bit-identical to the working tree's"
+release_run_1.2,2026-12-26,038e679,release,3,86354,15123.2,24.2,,8.8,,0,"signoff --release of the grade's configuration in the working tree on the layout of the clean clone (bit-identical), lock compared: SIGNOFF FAIL orizaba_vmf_1300, 30 passed (lock, record 16 of 16, faults, mutants by the main bench, coverage, frozen, slack, clocks, drc, lvs and the rest), failed power and ir alone, as signoff/pending lists; no release 1.2; 26 min"

@@ -46,7 +46,9 @@ pixel and ring clocks from the core period in the release's ratio, so no
 workload can run clk_core at 769 ps with clk_pix and clk_ring at their
 rates, as the power check requires. The project's drop estimate stands in
 for both (`make grade-ir-estimate`, 1.58% VDD and 1.42% VSS against 2.5%).
-No release run of the grade can pass while the two rows are open.
+The grade's release run on that layout, with the locked files compared,
+passed 30 checks and failed `power` and `ir` alone (run `release_run_1.2`),
+so release 1.2 is not made.
 
 ## Targets and results
 
@@ -154,6 +156,7 @@ releases 1.0 and 1.1 above are unchanged.
 | Scan shift, final netlist | every chain | 16 of 16 chains, 19,700 flops | `make grade-scan-shift` |
 | Equivalence, routed netlist to release 1.1's RTL | proved | equivalent | `make grade-equiv` |
 | Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `power` and `ir` open | `signoff_clean_clone_1.2` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF FAIL: 30 passed, `power` and `ir` failed | `release_run_1.2` |
 
 ## Status
 
