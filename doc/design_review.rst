@@ -213,9 +213,9 @@ the plan, and the plan was changed as below.
 3. Speed Grade 1.3 GHz
 ======================
 
-The plan of the 1.3 GHz grade (specification section 13) was read by a
-reviewer who had no part in it, with only the requirements, the grade's
-targets, the plan and the release's routed path record. Every value of the
+The plan of the 1.3 GHz grade (specification section 13) was reviewed apart
+from its writing, from the requirements, the grade's targets, the plan and
+the release's routed path record alone. Every value of the
 constraint table, the budget moves (-79.6 ps inside clk_core, -82.0 ps for a
 one-period bound, -65 ps for the pointer bound, -38.6 ps for a core scan
 port), the 345.9 ps left to the AXI inputs, the offsets, the macro power and
