@@ -212,8 +212,29 @@ module orizaba_vmf_tb;
   // Main
   // --------------------------------------------------------------------------
 
+  // Release 1.0's reset minima (section 2.4) scale with +period_ns. Once a
+  // clock is given its own period, the rule of section 2.4 is applied to the
+  // clocks as run: four cycles of the slowest clock (clk_ring), counted up to
+  // whole cycles of the reset's own clock and stated to 0.1 ns, never below
+  // the four cycles. At the grade's clocks this gives section 13.1's table.
+  function automatic realtime reset_minimum(realtime own_period);
+    realtime slowest;
+    int      cycles;
+    realtime length;
+    slowest = ring_period;
+    if (pix_period > slowest) slowest = pix_period;
+    if (core_period > slowest) slowest = core_period;
+    cycles = int'($ceil(4.0 * slowest / own_period - 1.0e-9));
+    length = $floor(10.0 * cycles * own_period + 0.5) / 10.0;
+    if (length < 4.0 * slowest) length = 4.0 * slowest;
+    return length;
+  endfunction
+
   initial begin : main
     realtime period_ns;
+    realtime pix_period_ns;
+    realtime ring_period_ns;
+    bit      own_periods;
     realtime scale;
     realtime watchdog_ns;
     string   test_name;
@@ -233,6 +254,26 @@ module orizaba_vmf_tb;
     core_reset_min = 20.4 * scale;
     pix_reset_min  = 20.2 * scale;
     ring_reset_min = 20.0 * scale;
+
+    // +pix_period_ns and +ring_period_ns give clk_pix and clk_ring their own
+    // periods in place of those that +period_ns scales. The reset minima, the
+    // phase draws and the commit pending window then follow the clocks as run.
+    own_periods = 0;
+    if ($value$plusargs("pix_period_ns=%f", pix_period_ns)) begin
+      if (pix_period_ns > 0) pix_period = pix_period_ns;
+      else fail($sformatf("+pix_period_ns=%0f is not a period", pix_period_ns));
+      own_periods = 1;
+    end
+    if ($value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+      if (ring_period_ns > 0) ring_period = ring_period_ns;
+      else fail($sformatf("+ring_period_ns=%0f is not a period", ring_period_ns));
+      own_periods = 1;
+    end
+    if (own_periods) begin
+      core_reset_min = reset_minimum(core_period);
+      pix_reset_min  = reset_minimum(pix_period);
+      ring_reset_min = reset_minimum(ring_period);
+    end
     pending_window = 3 * ring_period + 6 * pix_period;
     core_phase     = $urandom_range(999) * core_period / 1000.0;
     pix_phase      = $urandom_range(999) * pix_period / 1000.0;
@@ -243,6 +284,10 @@ module orizaba_vmf_tb;
     bench_tests::lanes     = LANES;
     $display("RUN test=%s seed=%0d clocks %0.4f / %0.4f / %0.4f ns", test_name, seed, core_period, pix_period,
              ring_period);
+    if (own_periods) begin
+      $display("RUN own clock periods: reset minima %0.1f / %0.1f / %0.1f ns, commit pending window %0.4f ns",
+               core_reset_min, pix_reset_min, ring_reset_min, pending_window);
+    end
     clocks_on = 1;
 
     watchdog_ns = 400000;
