@@ -75,18 +75,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=reset_core",
-      "+test=reset_pix",
-      "+test=reset_ring,mute",
-      "+test=reset_min +seed=3",
-      "+test=commit_sweep",
-      "+test=underflow +seed=5",
-      "+test=axi_interleave +seed=7",
-      "+test=murphi",
-      "+test=windows",
-      "+test=scaling",
-      "+test=registers +period_ns=0.851"
+      "+test=workload +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=reset_core +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=reset_pix +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=reset_ring,mute +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=reset_min +seed=3 +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=commit_sweep +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=underflow +seed=5 +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=axi_interleave +seed=7 +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=murphi +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=windows +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=scaling +pix_period_ns=1.6835 +ring_period_ns=5.0",
+      "+test=registers +pix_period_ns=1.6835 +ring_period_ns=5.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -119,10 +119,10 @@ grade-function: $(ECO_SRC)/patched grade-sdc
 	signoff run $(GRADE_CONFIG) --only $(GRADE_FUNCTION_CHECKS) --out $(GRADE_DIR)/signoff_function
 
 # The command's verdict first; the own checks, the gate, the scan shift, the
-# equivalence and the drop estimate run even when it fails. The estimate
-# stands in for the command's power and drop checks, which the testbench's
-# clocks leave open (signoff/pending). GRADE_SIGNOFF_FLAGS=--record renews
-# the grade's rows of runs/signoff.csv.
+# equivalence and the drop estimate run even when it fails. The estimate is
+# set beside the command's drop, which it has read above on every layout so
+# far. GRADE_SIGNOFF_FLAGS=--record renews the grade's rows of
+# runs/signoff.csv.
 GRADE_SIGNOFF_FLAGS ?=
 
 grade-signoff: grade-gds grade-views grade-synth

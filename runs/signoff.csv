@@ -14,7 +14,7 @@ orizaba_vmf,setup_slack_ns,0.014557
 orizaba_vmf,synth_cells,85334
 orizaba_vmf,timed_endpoints,85312
 orizaba_vmf,wire_length_um,776295
-orizaba_vmf_1300,bench_cycles,214765
+orizaba_vmf_1300,bench_cycles,237659
 orizaba_vmf_1300,bench_pixels_per_cycle,3
 orizaba_vmf_1300,cell_area_um2,15123.2
 orizaba_vmf_1300,core_area_um2,62597.6
@@ -24,6 +24,7 @@ orizaba_vmf_1300,exceptions,23
 orizaba_vmf_1300,hold_slack_ns,0.008838
 orizaba_vmf_1300,max_delays_ns,8.0675
 orizaba_vmf_1300,period_ns,0.769
+orizaba_vmf_1300,power_mw,184.324
 orizaba_vmf_1300,setup_slack_ns,0.024208
 orizaba_vmf_1300,synth_cells,86354
 orizaba_vmf_1300,timed_endpoints,85324

@@ -3,6 +3,10 @@ include = "signoff/orizaba_vmf_1300.limits.toml"
 name = "orizaba_vmf_1300"
 design = "grade1300/design.json"
 
+# Power and drop take their activity from the workload run at the grade's own
+# clocks: clk_core 0.769 ns, clk_pix 1.6835 ns, clk_ring 5.0 ns.
+power.workload = "test=workload,pix_period_ns=1.6835,ring_period_ns=5.0"
+
 [files]
 synth = "build/g1300/synth/orizaba_vmf.v"
 def   = "build/g1300/flow/results/asap7/orizaba_vmf/base/6_final.def"
