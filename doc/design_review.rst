@@ -239,9 +239,10 @@ fixes are listed below.
      - The grade's minimum reset lengths are stated apart: rst_core_n
        20.8 ns (27 clk_core cycles), and 27 clk_core cycles for the other two
        resets (specification section 13.1).
-     - ``reset_min +seed=3`` at 769 ps in the grade's sign-off bench, with
-       clk_pix and clk_ring scaled by the same factor (verification plan,
-       section 8).
+     - ``reset_min +seed=3`` in the grade's sign-off bench at the grade's
+       clocks (clk_core 769 ps, clk_pix 1,683.5 ps, clk_ring 5.0 ns), with
+       the minima of 20.8, 20.2 and 20.0 ns (verification plan, section 8;
+       run ``grade_signoff_own_clocks``).
    * - 19
      - The AXI R decode needs 52.9 ps of a 399 ps path (63 ps with the
        margin), not the 600 to 700 ps that the Vt argument assumed, and the

@@ -1478,6 +1478,10 @@ clock. Static IR drop follows the current, so release 1.1's 1.38% (VDD) and
 1.24% (VSS) are expected to become about 1.5% and 1.4%, within 2.5%, on the
 same grid.
 
+Measured on the grade's layout with the workload at its own clocks (run
+``grade_signoff_own_clocks``), the power is 184.3 mW and the static drop
+1.43% (VDD) and 1.40% (VSS).
+
 13.6 Floorplan
 --------------
 

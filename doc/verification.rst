@@ -62,6 +62,20 @@ absolute times, so rounding to the 1 ps precision never accumulates.
 the reset lengths and the sweep offsets by the same factor, which keeps the
 clock ratios that the function depends on.
 
+``+pix_period_ns`` and ``+ring_period_ns`` give ``clk_pix`` and ``clk_ring``
+their own periods in place of the scaled ones. Once either is given, the
+start phases, the commit pending window of the pixel monitor (three
+``clk_ring`` and six ``clk_pix`` periods) and the minimum reset lengths follow
+the clocks as run. The minimum lengths are then those of the rule of
+specification section 2.4: four cycles of the slowest clock, counted up to
+whole cycles of the reset's own clock and stated to 0.1 ns, never below the
+four cycles. The run prints them on a second ``RUN`` line. At the release's
+clocks the rule gives section 2.4's table, and at the grade's clocks section
+13.1's (20.8, 20.2 and 20.0 ns). A period of zero or below fails the run.
+Without the two plusargs every run is as before: the 24 bench logs of
+releases 1.0 and 1.1 are the same line for line with and without this
+change, the simulator's wall-time lines aside (run ``bench_top_periods``).
+
 A run may lengthen one low phase of ``clk_ring`` to place a ring edge on a
 chosen time. The commit sweep uses this for its 0.1 ns steps and the underflow
 run for its random phases. The three domains are asynchronous, so this is a
@@ -877,48 +891,52 @@ The following is not checked by the mute test.
 
 Release 1.2 is release 1.1's RTL implemented again at clk_core 769 ps
 (specification section 13). Its testbench is release 1.1's patched bench,
-unchanged, and its sign-off configuration runs the same twelve runs on the
-grade's netlists.
+and its sign-off configuration runs the same twelve tests on the grade's
+netlists, at the grade's own clocks.
 
 8.1 Clocks of the Runs
 ----------------------
 
 The sign-off command appends ``+period_ns=0.769``, the clk_core period, to
-every run. The testbench derives all three clocks from that one figure, in
-the release's ratio, so a run at 0.769 ns drives clk_pix at 1.521 ns and
-clk_ring at 4.518 ns. Eleven runs take these clocks. The ``registers`` run
-names ``+period_ns=0.851`` ahead of the appended one, and the bench takes the
-first, so it runs at the release's clocks and gives clk_pix and clk_ring their
-stated periods. The table lists the clocks that the runs apply.
+every run, and every run of ``grade1300/design.json`` names
+``+pix_period_ns=1.6835 +ring_period_ns=5.0`` (section 1.2). All twelve runs,
+the workload among them, therefore apply the grade's clocks and its clock
+ratio of 2.189 pixel periods per core period, against the release's 1.978,
+and the grade's minimum reset lengths.
 
-=====================  ============  ============  ============
-Runs                   clk_core      clk_pix       clk_ring
-=====================  ============  ============  ============
-Eleven runs            0.769 ns      1.521 ns      4.518 ns
-``registers``          0.851 ns      1.6835 ns     5.0 ns
-=====================  ============  ============  ============
+=====================  ============  ============  ============  ======================
+Runs                   clk_core      clk_pix       clk_ring      Reset minima
+                                                                 (core / pix / ring)
+=====================  ============  ============  ============  ======================
+All twelve runs        0.769 ns      1.6835 ns     5.0 ns        20.8 / 20.2 / 20.0 ns
+=====================  ============  ============  ============  ======================
 
-The workload run measures 3.00 pixels per core cycle at 0.769 ns, against the
-goal of 2.85.
+No run of the grade's configuration keeps the release's ratio. The release's
+clocks are run on the same RTL by release 1.1's configuration.
+
+The power check takes its activity from the workload run at these clocks
+(``power.workload`` in ``signoff/orizaba_vmf_1300.toml``). The workload run
+measures 3.00 pixels per core cycle, against the goal of 2.85, and the
+twelve runs together simulate for 5.6 s (run ``grade_signoff_own_clocks``),
+against the bench's 40 s.
 
 8.2 Runs of the Grade's Configuration
 -------------------------------------
 
-The grade's function checks pass in its whole sign-off (run
-``grade_signoff``): the twelve runs, line and branch coverage of 100% and
-100%, and the mutant check with the same draw as release 1.1, 27 of 30 and 19
-of 20 by the main bench alone, with the survivors of section 6.1. The twelve
-runs also pass on the grade's synthesized and routed netlists (``gatesim``).
+The grade's function checks pass in its whole sign-off at these clocks (run
+``grade_signoff_own_clocks``): the twelve runs, including ``reset_min`` at
+the grade's minima, ``commit_sweep``, ``underflow`` and the frame and commit
+crossings at the grade's ratio; line and branch coverage of 100% and 100%
+(1,475 lines, 628 branches); and the mutant check with the same draw as
+release 1.1, 27 of 30 and 19 of 20 by the main bench alone, with the
+survivors of section 6.1. The twelve runs also pass on the grade's
+synthesized and routed netlists (``gatesim``, 24 of 24).
 
 8.3 Not Checked
 ---------------
 
-* No run applies the grade's own clock pair, clk_core at 769 ps with clk_pix
-  at 1,683.5 ps. The locked testbench scales every clock with
-  ``+period_ns``, so the runs keep the release's ratio of 1.978 pixel
-  periods per core period, against 2.189 in the grade. The crossings are
-  built for any ratio (Gray pointers, toggles and levels through
-  synchronizers), but the FIFO's fill and the underflow cases at the grade's
-  ratio are not simulated.
-* The grade's minimum reset lengths (27 clk_core cycles, specification
-  section 13.1) are exercised by ``reset_min`` only in the scaled clocks.
+* The release's clock ratio is not run in the grade's configuration, only in
+  release 1.1's on the same RTL, whose netlists are not the grade's.
+* The clock ratio is fixed within a run, so the FIFO's fill is seen only at
+  the two ratios that the configurations run, the release's and the
+  grade's.

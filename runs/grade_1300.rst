@@ -264,13 +264,213 @@ passed 30 checks, ``record`` (16 of 16) and ``lock`` among them, and failed
 
    SIGNOFF FAIL orizaba_vmf_1300 (not signed off): 30 passed; failed: power, ir; not applicable: antenna, levels
 
-8. Not Checked
-==============
+The bench top was then opened to a clock period of each clock's own, which
+closes ``power`` and ``ir`` (sections 8 to 10).
 
-* Power and static drop by the sign-off command, as above.
-* No run applies the grade's clock ratio (verification plan, section 8.3).
+8. The Bench at the Grade's Own Clocks (run bench_top_periods)
+==============================================================
+
+The bench top (``tb/orizaba_vmf_tb.sv``) takes two new plusargs,
+``+pix_period_ns`` and ``+ring_period_ns`` (verification plan, section 1.2).
+Each overrides the period that ``+period_ns`` would scale for its clock.
+Once either is given, the start phases, the commit pending window and the
+minimum reset lengths follow the clocks as run; the minima then come from the
+rule of specification section 2.4 (four cycles of the slowest clock, counted
+up to whole cycles of the reset's own clock, stated to 0.1 ns), which gives
+20.8, 20.2 and 20.0 ns at the grade's clocks, the table of section 13.1. No
+other file of the bench changes, and no check, watchdog, expected value,
+coverage bin or failure limit is touched. The whole change (commit 9647f58)
+is quoted below.
+
+.. code-block:: diff
+
+   diff --git a/tb/orizaba_vmf_tb.sv b/tb/orizaba_vmf_tb.sv
+   index 6de840d..127b971 100644
+   --- a/tb/orizaba_vmf_tb.sv
+   +++ b/tb/orizaba_vmf_tb.sv
+   @@ -212,8 +212,29 @@ module orizaba_vmf_tb;
+      // Main
+      // --------------------------------------------------------------------------
+    
+   +  // Release 1.0's reset minima (section 2.4) scale with +period_ns. Once a
+   +  // clock is given its own period, the rule of section 2.4 is applied to the
+   +  // clocks as run: four cycles of the slowest clock (clk_ring), counted up to
+   +  // whole cycles of the reset's own clock and stated to 0.1 ns, never below
+   +  // the four cycles. At the grade's clocks this gives section 13.1's table.
+   +  function automatic realtime reset_minimum(realtime own_period);
+   +    realtime slowest;
+   +    int      cycles;
+   +    realtime length;
+   +    slowest = ring_period;
+   +    if (pix_period > slowest) slowest = pix_period;
+   +    if (core_period > slowest) slowest = core_period;
+   +    cycles = int'($ceil(4.0 * slowest / own_period - 1.0e-9));
+   +    length = $floor(10.0 * cycles * own_period + 0.5) / 10.0;
+   +    if (length < 4.0 * slowest) length = 4.0 * slowest;
+   +    return length;
+   +  endfunction
+   +
+      initial begin : main
+        realtime period_ns;
+   +    realtime pix_period_ns;
+   +    realtime ring_period_ns;
+   +    bit      own_periods;
+        realtime scale;
+        realtime watchdog_ns;
+        string   test_name;
+   @@ -233,6 +254,26 @@ module orizaba_vmf_tb;
+        core_reset_min = 20.4 * scale;
+        pix_reset_min  = 20.2 * scale;
+        ring_reset_min = 20.0 * scale;
+   +
+   +    // +pix_period_ns and +ring_period_ns give clk_pix and clk_ring their own
+   +    // periods in place of those that +period_ns scales. The reset minima, the
+   +    // phase draws and the commit pending window then follow the clocks as run.
+   +    own_periods = 0;
+   +    if ($value$plusargs("pix_period_ns=%f", pix_period_ns)) begin
+   +      if (pix_period_ns > 0) pix_period = pix_period_ns;
+   +      else fail($sformatf("+pix_period_ns=%0f is not a period", pix_period_ns));
+   +      own_periods = 1;
+   +    end
+   +    if ($value$plusargs("ring_period_ns=%f", ring_period_ns)) begin
+   +      if (ring_period_ns > 0) ring_period = ring_period_ns;
+   +      else fail($sformatf("+ring_period_ns=%0f is not a period", ring_period_ns));
+   +      own_periods = 1;
+   +    end
+   +    if (own_periods) begin
+   +      core_reset_min = reset_minimum(core_period);
+   +      pix_reset_min  = reset_minimum(pix_period);
+   +      ring_reset_min = reset_minimum(ring_period);
+   +    end
+        pending_window = 3 * ring_period + 6 * pix_period;
+        core_phase     = $urandom_range(999) * core_period / 1000.0;
+        pix_phase      = $urandom_range(999) * pix_period / 1000.0;
+   @@ -243,6 +284,10 @@ module orizaba_vmf_tb;
+        bench_tests::lanes     = LANES;
+        $display("RUN test=%s seed=%0d clocks %0.4f / %0.4f / %0.4f ns", test_name, seed, core_period, pix_period,
+                 ring_period);
+   +    if (own_periods) begin
+   +      $display("RUN own clock periods: reset minima %0.1f / %0.1f / %0.1f ns, commit pending window %0.4f ns",
+   +               core_reset_min, pix_reset_min, ring_reset_min, pending_window);
+   +    end
+        clocks_on = 1;
+    
+        watchdog_ns = 400000;
+
+Release 1.0's and release 1.1's bench checks were run before and after the
+change (``signoff run signoff/orizaba_vmf.toml --only bench`` and the same
+for ``signoff/orizaba_vmf_eco.toml``, each with its own output folder). The
+twelve logs of each are the same line for line, 363 lines for release 1.0
+and 380 for release 1.1, apart from the simulator's two wall-time lines at
+the end of each log, and so are the figures.
+
+==========================  ============  ============  ============  ============
+Figure                      1.0 before    1.0 after     1.1 before    1.1 after
+==========================  ============  ============  ============  ============
+bench_pixels_per_cycle      3.00          3.00          3.00          3.00
+bench_cycles                214,759       214,759       214,759       214,759
+bench_min_cycles            8,513         8,513         8,513         8,513
+Runs passed                 12 of 12      12 of 12      12 of 12      12 of 12
+==========================  ============  ============  ============  ============
+
+Both releases' whole sign-offs, with their records compared, follow in
+section 10. The bench top was seen to fail a run given ``+pix_period_ns=0``
+or ``+ring_period_ns=-5`` (``BENCH FAIL ... is not a period``, then
+``BENCH FAIL: 1 failures``).
+
+9. Sign-off at the Grade's Own Clocks (run grade_signoff_own_clocks)
+====================================================================
+
+Every run of ``grade1300/design.json`` now names ``+pix_period_ns=1.6835
++ring_period_ns=5.0``, and the sign-off command appends
+``+period_ns=0.769``, so the twelve runs take clk_core 0.769 ns, clk_pix
+1.6835 ns and clk_ring 5.0 ns. The ``registers`` run no longer names
+``+period_ns=0.851``; no run keeps the release's ratio, which release 1.1's
+configuration runs on the same RTL. ``power.workload`` names the workload
+at these clocks, and ``signoff/pending`` is empty. ``make grade-signoff
+GRADE_SIGNOFF_FLAGS=--record`` (commit 1911165's content, 36 minutes) on the
+layout of section 5 ended as follows.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 110 s
+   PASS  mutants      2 of 2 items passed, 288 s
+   PASS  coverage     3 of 3 items passed, 335 s
+   PASS  slack        36 of 36 items passed, 356 s
+   PASS  gatesim      24 of 24 items passed, 860 s
+   PASS  power        5 of 5 items passed, 1157 s
+   PASS  ir           2 of 2 items passed, 1291 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS orizaba_vmf_1300: 31 passed; not applicable: antenna, levels, record
+
+The bench's clock items read ``the runs applied 0.769 ns``, ``1.683 ns``
+and ``5.0, 5.001 ns`` (the ring's phase step of section 1.2 of the
+verification plan). Every run prints the grade's reset minima, 20.8 / 20.2 /
+20.0 ns, and the pending window of 25.101 ns. The workload measures 3.00
+pixels per core cycle against the goal of 2.85 (PIX_COUNT 122,880 over
+CYCLE_COUNT 40,960), in 237,659 clk_core cycles. The twelve runs together
+simulate for 5.6 s, against the bench's 40 s. Mutants are 27 of 30 and 19 of
+20 by the main bench alone, coverage 100% of 1,475 lines and 628 branches,
+and the runs pass on both netlists (``gatesim``, 24 of 24). The routed gate,
+own checks, scan shift (16 chains, 19,700 flops) and routed equivalence of
+the same make passed as in section 6.
+
+The power check's items:
+
+.. code-block:: text
+
+   annotated        100 % (at least 95), of 420348 pins
+   total            184.3 mW on the run test=workload,pix_period_ns=1.6835,ring_period_ns=5.0, mode func, corner TT
+   period/clk_core  the workload ... runs clk_core at 0.769 ns, and the mode func signs it off at 0.769 ns
+   period/clk_pix   the workload ... runs clk_pix at 1.6835 ns, and the mode func signs it off at 1.6835 ns
+   period/clk_ring  the workload ... runs clk_ring at 5 ns, and the mode func signs it off at 5 ns
+
+The power at 1.3 GHz beside release 1.1's (its recorded sign-off, 166.5 mW)
+is split below as the command splits it. The four groups add up to the total,
+and leakage is the part of them that does not switch.
+
+=====================  ============  ============  ======
+Power at TT            Release 1.1   Grade         Ratio
+=====================  ============  ============  ======
+Clock network          12.18 mW      13.84 mW      1.137
+Sequential             25.61 mW      28.23 mW      1.102
+Combinational          3.47 mW       3.92 mW       1.127
+SRAM macros            125.20 mW     138.34 mW     1.105
+Total                  166.46 mW     184.32 mW     1.107
+Of it leakage          2.35 mW       2.43 mW       1.034
+=====================  ============  ============  ======
+
+The total follows the clk_core frequency (1.106). Specification section 13.5
+planned 184.2 mW as an upper bound plus about 0.1 mW of SLVT leakage. The
+estimate of section 7, with the pixel and ring domains 10.7% fast, read
+185.0 mW, 0.4% high.
+
+The command's static drop and the project's estimate (``make
+grade-ir-estimate``, from the same run's instance power, 184.3 mW) are
+given below.
+
+=====  =================  =================  ==========
+Rail   Sign-off ``ir``    Estimate           Error
+=====  =================  =================  ==========
+VDD    1.432% (10.0 mV)   1.58% (11.1 mV)    +10.3%
+VSS    1.402% (9.8 mV)    1.42% (10.0 mV)    +1.3%
+=====  =================  =================  ==========
+
+The estimate reads high on both rails, as on release 1.0's grid (13% on
+VDD and 19% on VSS, ``runs/supply_grid.rst``), so it remains a ranking. Its
+worst points lie within 4 um of the command's, among the main zoom's window
+registers near (68.5, 40) um.
+
+11. Not Checked
+===============
+
+* The grade's configuration runs no test at the release's clock ratio;
+  release 1.1's configuration runs them on the same RTL (verification plan,
+  section 8.3).
 * The SRAM views are typical only, so every path that touches a macro, the
-  macro leakage and the macros' share of power are estimates.
+  macro leakage and the macros' share of power (75% of it) are estimates.
+  Glitch power is left out.
 * A recovery step that returns SLVT cells with slack to spare to LVT was not
   tried. About 1,858 SLVT cells keep over 100 ps of setup slack.
 * No second attempt at any path class was needed, so the fallbacks of the
