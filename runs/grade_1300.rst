@@ -462,6 +462,46 @@ VDD and 19% on VSS, ``runs/supply_grid.rst``), so it remains a ranking. Its
 worst points lie within 4 um of the command's, among the main zoom's window
 registers near (68.5, 40) um.
 
+10. Release 1.2 (runs signoff_clean_clone_1.2b and release_1.2)
+================================================================
+
+``make signoff`` in a fresh clone of commit 1911165, with an empty HOME
+(run ``signoff_clean_clone_1.2b``, 2 h 3 min, 16.1 GB at most), rebuilt the
+three layouts from the committed files and ended as follows, with every
+recorded figure compared (``record`` passed for each).
+
+.. code-block:: text
+
+   SIGNOFF PASS orizaba_vmf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS orizaba_vmf_eco: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS orizaba_vmf_1300: 31 passed; not applicable: lock, antenna, levels
+   grade-ir-estimate: PASS, both rails within 2.5%
+
+For each of the three, the routed-layout gate (0 failing), the own checks,
+the scan shift (16 of 16 chains) and the routed equivalence passed in the
+same run. The synthesized netlists, the final DEFs and the views of the
+three are bit-identical to the working tree's, and so are the GDS files
+apart from their date records. Releases 1.0 and 1.1 measured the same
+figures as recorded: 166.45 and 166.46 mW, setup +14.6 ps, hold +9.5 ps,
+3.00 pixels per core cycle in 214,759 cycles. The grade measured 184.32 mW,
+setup +24.2 ps, hold +8.8 ps and drop 1.432%, as recorded in section 9.
+
+The grade's release run (``make grade-release``, run ``release_1.2``, 26
+minutes) on the working tree at commit d96474e, whose layout, netlists and
+views are those of the clean clone, compared the locked files and the
+recorded figures (``record`` 17 of 17), with ``signoff/pending`` empty.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 334 s
+   PASS  power        5 of 5 items passed, 1125 s
+   PASS  ir           2 of 2 items passed, 1266 s
+   PASS  faults       1 of 1 items passed, 88 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS orizaba_vmf_1300: 32 passed; not applicable: antenna, levels
+
 11. Not Checked
 ===============
 
