@@ -33,22 +33,22 @@ passed` (run `release_1.1`, `runs/eco_mute.rst`). Its views are those of
 `make eco-views`, with the abstract and timing models kept in `eco/views/`
 (integration notes, section 12).
 
-Release 1.2 is planned as the 1.3 GHz grade of release 1.1: the same RTL,
-synthesized, placed, clocked and routed again with clk_core at 769 ps on the
-same outline, pins and pin order, so that the chip top takes either grade
-into the same slot (specification section 13, integration notes section
-13). It is not signed off. `make signoff` from a clean checkout of commit
-038e679 gave SIGNOFF PASS for release 1.0 and for the ECO and `SIGNOFF OPEN
-orizaba_vmf_1300: 28 passed; open: power, ir` for the grade, with the grade's
-figures recorded (run `signoff_clean_clone_1.2`). `power` and `ir` stay in
-`signoff/pending`: the locked testbench derives the
-pixel and ring clocks from the core period in the release's ratio, so no
-workload can run clk_core at 769 ps with clk_pix and clk_ring at their
-rates, as the power check requires. The project's drop estimate stands in
-for both (`make grade-ir-estimate`, 1.58% VDD and 1.42% VSS against 2.5%).
-The grade's release run on that layout, with the locked files compared,
-passed 30 checks and failed `power` and `ir` alone (run `release_run_1.2`),
-so release 1.2 is not made.
+Release 1.2 is the 1.3 GHz grade of release 1.1: the same RTL, synthesized,
+placed, clocked and routed again with clk_core at 769 ps on the same outline,
+pins and pin order, so that the chip top takes either grade into the same
+slot (specification section 13, integration notes section 13). It is commit
+e06270b. Its layout was rebuilt from a clean checkout of commit 1911165 by
+`make signoff`, which gave SIGNOFF PASS for release 1.0 (30 checks), for the
+ECO's configuration (31) and for the grade (`SIGNOFF PASS orizaba_vmf_1300:
+31 passed`), each with its own checks, scan shift and routed equivalence
+(run `signoff_clean_clone_1.2b`). The grade's release run on that layout,
+with the locked files compared and nothing pending, ended `SIGNOFF PASS orizaba_vmf_1300: 32 passed`
+(run `release_1.2`, `runs/grade_1300.rst`). Its bench runs at the grade's own
+clocks (clk_core 769 ps, clk_pix 1,683.5 ps, clk_ring 5.0 ns), which the
+bench top's `+pix_period_ns` and `+ring_period_ns` set (verification plan,
+sections 1.2 and 8). Its views are those of `make grade-views`, with the
+abstract and timing models kept in `grade1300/views/` (integration notes,
+section 13).
 
 ## Targets and results
 
@@ -124,13 +124,14 @@ layout both groups pay for it, and the read paths that the first schedule
 also named keep over 200 ps of setup without an offset
 (`runs/timing_paths.rst`).
 
-### 1.3 GHz grade (planned release 1.2)
+### 1.3 GHz grade (release 1.2)
 
-The grade's targets on its own layout are given below, from `make signoff`
-in a clean checkout of commit 038e679 (run `signoff_clean_clone_1.2`, whose
-figures are recorded in `runs/signoff.csv` and whose layout is bit-identical
-to that of commit bc796d4), its own checks (run `grade_routed`) and
-`runs/grade_1300.rst`. The tables of
+The grade's targets on its own layout are given below. Sign-off figures come
+from the release run `release_1.2` and from `make signoff` in a clean
+checkout of commit 1911165 (run `signoff_clean_clone_1.2b`), which equal the
+figures recorded in `runs/signoff.csv` (run `grade_signoff_own_clocks`). The
+own checks come from the same `make signoff` and from run `grade_routed`,
+whose layout is bit-identical (`runs/grade_1300.rst`). The tables of
 releases 1.0 and 1.1 above are unchanged.
 
 | Target | Limit | Measured | Run |
@@ -140,23 +141,23 @@ releases 1.0 and 1.1 above are unchanged.
 | Hold slack, both modes, FF | at least 5 ps | +8.8 ps | sign-off `slack`, goal |
 | Ports, pins, pin order, outline | release 1.1's | unchanged | sign-off `frozen` |
 | Die area | at most 64,792 um2 | 64,791 um2 | sign-off goal, own check `outline` |
-| Throughput, pixels per core cycle | at least 2.85 | 3.00 | sign-off goal, `+test=workload` |
+| Throughput, pixels per core cycle, at the grade's clocks | at least 2.85 | 3.00 | sign-off goal, `+test=workload` |
 | Insertion delay, SS / FF | at most 380 ps | clk_core 350.5 / 214.7 ps, clk_pix 223.4 / 140.2 ps, clk_ring 171.6 / 108.9 ps | own check `clock_tree` |
 | Skew outside the schedule, SS / FF | at most 60 ps | clk_core 18.6 / 17.0 ps, clk_pix 6.2 / 7.8 ps, clk_ring 4.8 / 5.1 ps | own check `clock_tree` |
 | Schedule offsets, SS / FF | within 15 ps | line buffers -61.6 / -37.3 ps, burst buffers -56.1 / -45.4 ps (targets -60 / -36 and -60 / -47) | own check `clock_tree` |
 | Hold buffers | under 7% of cell area | 2.04% (3,732 buffers) | own check `hold_buffer_area` |
 | SLVT cells | at most 35% | 7.11% (6,883 of 96,825) | own check `slvt_share` |
 | Standard-cell leakage, TT | none (release 1.1: 26.5 uW) | 95.2 uW | `make grade-leakage` |
-| Power, workload, TT | none | 185.0 mW, estimate at scaled pixel and ring clocks | sign-off `power` open, `signoff/pending` |
-| Static IR drop | at most 2.5% per rail | estimate 1.58% VDD, 1.42% VSS | `make grade-ir-estimate`; sign-off `ir` open |
+| Power, workload at the grade's clocks, TT | none (release 1.1: 166.5 mW) | 184.3 mW: clock 13.8, sequential 28.2, combinational 3.9, macros 138.3, of it leakage 2.4 | sign-off `power` |
+| Static IR drop | at most 2.5% per rail | 1.43% VDD, 1.40% VSS (estimate 1.58%, 1.42%) | sign-off `ir`; `make grade-ir-estimate` |
 | Router violations | 0 | 0 | flow, sign-off `routing`, `drc` |
 | Line and branch coverage | at least 90% | 100% / 100% | sign-off `coverage` |
 | Mutants caught, main bench | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
 | Gate-level simulation | every run | 24 of 24 | sign-off `gatesim` |
 | Scan shift, final netlist | every chain | 16 of 16 chains, 19,700 flops | `make grade-scan-shift` |
 | Equivalence, routed netlist to release 1.1's RTL | proved | equivalent | `make grade-equiv` |
-| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, `power` and `ir` open | `signoff_clean_clone_1.2` |
-| Release run | SIGNOFF PASS, nothing pending | SIGNOFF FAIL: 30 passed, `power` and `ir` failed | `release_run_1.2` |
+| Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff_clean_clone_1.2b` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks | `release_1.2` |
 
 ## Status
 
@@ -169,7 +170,7 @@ review or a failing test.
 Closed: the specification, the reference model, the RTL, the testbench, the
 constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
-hand-off views and the whole sign-off of releases 1.0 and 1.1.
+hand-off views and the whole sign-off of releases 1.0, 1.1 and 1.2.
 
 Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
 1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
@@ -184,12 +185,13 @@ are the release's with the clk_core period line changed, made by make in
 as before (both layouts and their views rebuild bit-identical). The grade
 lives under `grade1300/` with its configuration in
 `signoff/orizaba_vmf_1300.toml`. The testbench, the test cases and the
-mute patch are now locked as well.
+mute patch are locked as well, except the bench top
+(`tb/orizaba_vmf_tb.sv`), which now takes each clock's period; without the
+new plusargs its runs are as before (run `bench_top_periods`).
 
-Open: the 1.3 GHz grade's `power` and `ir` (`signoff/pending`), which the
-locked testbench's clocks leave open, so the grade is not signed off and
-release 1.2 is not made. Releases 1.0 and 1.1 have nothing open. The grade's
-untested clock ratio is listed in the verification plan, section 8.3. The
+Releases 1.0, 1.1 and 1.2 have nothing open, and `signoff/pending` is
+empty. The grade's bench runs at its own clocks; what its configuration does
+not run is listed in the verification plan, section 8.3. The
 known weaknesses (typical-only SRAM
 views, macro power from the specification, equivalence with `scan_en` held
 at 0, scan-input hold against the port budget rather than a tester arrival,
