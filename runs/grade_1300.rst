@@ -502,6 +502,11 @@ recorded figures (``record`` 17 of 17), with ``signoff/pending`` empty.
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS orizaba_vmf_1300: 32 passed; not applicable: antenna, levels
 
+CI (``.ci/run``) in a fresh clone of commit e6d8e02 with an empty HOME
+(run ``ci_clean_clone_1.2b``) passed in 26 minutes 15 seconds, with the
+grade's bench at its own clocks in ``make grade-ci``. The grade's final DEF
+there is bit-identical to the working tree's.
+
 11. Not Checked
 ===============
 

@@ -55,3 +55,4 @@ bench_top_periods,2026-12-26,9647f58,bench,3,,,,,,,,"bench top with +pix_period_
 grade_signoff_own_clocks,2026-12-26,1911165,sign-off,3,86354,15123.2,24.2,,8.8,,0,"make grade-signoff GRADE_SIGNOFF_FLAGS=--record with all twelve runs at clk_core 0.769, clk_pix 1.6835, clk_ring 5.0 ns: SIGNOFF PASS orizaba_vmf_1300, 31 passed; power 184.3 mW (clock 13.84, sequential 28.23, combinational 3.92, macros 138.34, of it leakage 2.43), drop 1.432% VDD and 1.402% VSS against 2.5% (estimate 1.58 and 1.42, +10.3% and +1.3%); 3.00 pixels per core cycle; mutants 27/30 and 19/20; coverage 100/100; gatesim 24/24; 5.6 s of simulation; 36 min"
 signoff_clean_clone_1.2b,2026-12-26,1911165,sign-off,3,86354,15123.2,24.2,,8.8,,0,"make signoff from a fresh clone with an empty HOME, 2 h 3 min: SIGNOFF PASS orizaba_vmf (30 passed), SIGNOFF PASS orizaba_vmf_eco (31), SIGNOFF PASS orizaba_vmf_1300 (31), record compared for each; routed gate, own checks, scan shift and routed equivalence pass for the three, drop estimate passes; netlists, DEFs and views bit-identical to the working tree's, GDS apart from date records"
 release_1.2,2026-12-26,d96474e,release,3,86354,15123.2,24.2,,8.8,,0,"make grade-release on the layout of signoff_clean_clone_1.2b (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300, 32 passed (lock, record 17 of 17, faults, mutants 27/30 and 19/20 by the main bench, coverage 100/100, power 184.3 mW, ir 1.43%, frozen, slack +24.2 / +8.8 ps, drc, lvs); 26 min"
+ci_clean_clone_1.2b,2026-12-26,e6d8e02,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 26 min 15 s: make ci as before, with the 1.3 GHz grade beside it (bench at the grade's own clocks, flow through detailed routing, routed gate, equivalence to release 1.1's RTL, early sign-off); the grade's final DEF bit-identical to the working tree's"
