@@ -52,6 +52,7 @@ include tools/scan_sim.mk
 include flow/checks/scan.mk
 include eco/eco.mk
 include grade1300/grade.mk
+include base1300/base.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases

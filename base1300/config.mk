@@ -1,0 +1,30 @@
+# ==============================================================================
+# config.mk
+# Layout flow settings for the grade's tape-out base
+# ==============================================================================
+
+BASE_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# The 1.3 GHz grade's settings, with spare-cell islands before the clock tree
+include $(BASE_SCRIPTS)/../grade1300/config.mk
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# A 24 um grid leaves every row point within 24 um of an island centre, and
+# an island spreads over about 3 um, inside the 30 um reach of the plan.
+export SPARE_PITCH             = 24
+export SPARE_PLAN_REACH        = 26
+export SPARE_TIE_FANOUT        = 8
+export SPARE_DENSE_UNITS       = u_ring_node u_frame_control u_qos_arbiter u_timing_generator
+export SPARE_PLAN              = $(RESULTS_DIR)/4_spare_plan.tsv
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export FLOW_PRE_CTS_TCL        := $(PRE_CTS_TCL)
+export FLOW_POST_CTS_TCL       := $(POST_CTS_TCL)
+export PRE_CTS_TCL             = $(BASE_SCRIPTS)/cts_spares.tcl
+export POST_CTS_TCL            = $(BASE_SCRIPTS)/cts_hold_spares.tcl
