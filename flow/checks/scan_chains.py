@@ -19,6 +19,8 @@ OTHER_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+TIE = re.compile(r"^TIE(LO|HI)x")
+SPARE = re.compile(r"^spare_(\d{3})_(flop|icg)\d+$")
 
 
 class TraceError(Exception):
@@ -390,6 +392,26 @@ class Tracer:
             self.enable_cache[net] = fault
         return self.enable_cache[net]
 
+    def idle_spare(self, inst):
+        """True for a spare flop or clock gate whose every input is tied in its island."""
+        match = SPARE.match(plain(inst))
+        if not match:
+            return False
+        master = self.netlist.masters[inst]
+        if not (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)):
+            return False
+        inputs = ("CLK", "D", "SI", "SE") if SCAN_FLOP.match(master) else ("CLK", "ENA", "SE")
+        for pin in inputs:
+            net = self.netlist.pins[inst].get(pin)
+            drivers = self.netlist.drivers.get(net, []) if net else []
+            if len(drivers) != 1 or drivers[0][0] in ("port", "assign"):
+                return False
+            tie = drivers[0][0]
+            if not TIE.match(self.netlist.masters[tie]) or \
+                    not plain(tie).startswith("spare_%s_tie" % match.group(1)):
+                return False
+        return True
+
     def chain(self, index):
         """Flops from scan_in[index] to scan_out[index], with the repeaters between."""
         net = "scan_out[%d]" % index
@@ -492,8 +514,13 @@ def trace(arguments):
                      "ok" if not faults else "fault"))
         orders.append((index, flops, parity))
 
-    # Every scan flop on a chain, every enable from scan_en, no other flop
-    scan_flops = [inst for inst, master in netlist.masters.items() if SCAN_FLOP.match(master)]
+    # Every scan flop on a chain, every enable from scan_en, no other flop.
+    # Spare flops and clock gates stay off the chains only while every input
+    # is tied in their own island; a spare that a change has wired in counts
+    # as any other flop or gate.
+    idle = {inst for inst in netlist.masters if tracer.idle_spare(inst)}
+    scan_flops = [inst for inst, master in netlist.masters.items()
+                  if SCAN_FLOP.match(master) and inst not in idle]
     unchained = [inst for inst in scan_flops if inst not in chained]
     if unchained:
         problems.append("%s on no chain, first %s" % (counted(len(unchained), "scan flop"),
@@ -503,7 +530,7 @@ def trace(arguments):
         problems.append("%s without scan, first %s" % (counted(len(plain_flops)), plain(sorted(plain_flops)[0])))
     enable_faults = []
     for inst, master in netlist.masters.items():
-        if SCAN_FLOP.match(master) or CLOCK_GATE.match(master):
+        if (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)) and inst not in idle:
             fault = tracer.enable_fault(inst)
             if fault:
                 enable_faults.append((plain(inst), fault))
@@ -512,7 +539,8 @@ def trace(arguments):
         problems.append("%s not from scan_en, first %s with %s" % (
             counted(len(enable_faults), "scan enable"), first[0], first[1]))
 
-    return chains, rows, orders, problems, len(scan_flops)
+    idle_flops = sum(1 for inst in idle if SCAN_FLOP.match(netlist.masters[inst]))
+    return chains, rows, orders, problems, len(scan_flops), (idle_flops, len(idle) - idle_flops)
 
 
 def write_outputs(arguments, chains, orders):
@@ -543,7 +571,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        chains, rows, orders, problems, scan_flops = trace(arguments)
+        chains, rows, orders, problems, scan_flops, idle = trace(arguments)
         write_outputs(arguments, chains, orders)
     except (TraceError, OSError, ValueError) as error:
         print("%s: the trace could not run: %s FAIL" % (KEY, error))
@@ -555,6 +583,9 @@ def main():
         print("%5d  %-9s  %6s  %7s  %9s  %6s  %7s  %s" % row)
     for problem in problems:
         print("%s: %s" % (KEY, problem))
+    if sum(idle):
+        print("%s: %s and %s off the chains, every input tied in its island" % (
+            KEY, counted(idle[0], "idle spare flop"), counted(idle[1], "idle spare clock gate")))
     lengths = [row[2] for row in rows if row[-1] == "ok"]
     print("%s: %d of %d chains clean, %d to %d flops, %d scan flops, %s %s" % (
         KEY, len(lengths), chains, min(lengths, default=0), max(lengths, default=0),
