@@ -87,8 +87,8 @@ endif
 # Checks on the base's layout
 # ------------------------------------------------------------------------------
 
-.PHONY: base-equiv base-early base-scan-shift base-own-checks base-route-gate base-timing-paths \
-        base-spare-report base-spare-report-bad base-leakage base-slvt-slack
+.PHONY: base-equiv base-early base-scan-shift base-scan-shift-selftest base-own-checks base-route-gate base-timing-paths \
+        base-spare-report base-spare-report-bad base-leakage base-slvt-slack base-unit-slack
 
 BASE_CHECK_MAKE = $(GRADE_CHECK_MAKE)
 
@@ -102,6 +102,16 @@ base-early: base-final
 
 base-scan-shift: base-final
 	$(BASE_CHECK_MAKE) scan-shift SCAN_NETLIST=$(BASE_NETLIST) SCAN_DIR=$(BASE_DIR)/scan
+
+# A spare flop wired in but left off the chains, and a chain cut at a spare
+# tie, must fail.
+BASE_SCAN_SELFTEST := $(BASE_DIR)/scan_selftest
+
+base-scan-shift-selftest: base-final
+	@mkdir -p $(BASE_SCAN_SELFTEST)
+	python3 $(SCAN_CASE)/use_spare.py $(BASE_NETLIST) $(SCAN_CELL_LEFS) --output $(BASE_SCAN_SELFTEST)/used.v
+	@flow/checks/expect_failure.sh $(SCAN_CASE)/use_spare.txt $(BASE_SCAN_SELFTEST)/scan_shift.log -- \
+	  $(BASE_CHECK_MAKE) scan-shift SCAN_DIR=$(BASE_SCAN_SELFTEST) SCAN_NETLIST=$(BASE_SCAN_SELFTEST)/used.v
 
 base-own-checks: base-final
 	$(BASE_CHECK_MAKE) own-checks CHECK_RESULTS=$(BASE_RESULTS) CHECK_DIR=$(BASE_DIR)/checks \
@@ -127,24 +137,55 @@ BASE_BAD_DEF        := $(BASE_DIR)/spare_bad/6_final.def
 base-spare-report-bad: base-final
 	@mkdir -p $(dir $(BASE_BAD_DEF))
 	python3 base1300/drop_island.py --island $(BASE_DROPPED_ISLAND) --def $(BASE_DEF) --out $(BASE_BAD_DEF)
-	flow/checks/expect_failure.sh tests/cases/spares/expected.txt $(BASE_DIR)/spare_bad/report.log -- \
+	flow/checks/expect_failure.sh tests/cases/spares/spare_report_bad.txt $(BASE_DIR)/spare_bad/report.log -- \
 	  $(SPARE_REPORT) --def $(BASE_BAD_DEF) --report $(BASE_DIR)/spare_bad/report.txt
 
-# Standard-cell leakage of release 1.2 and of the base at each corner
-BASE_LEAKAGE_LAYOUTS := release_1.2:$(GRADE_RESULTS) release_1.3:$(BASE_RESULTS)
+# Standard-cell leakage of release 1.2 and of the base at each corner, and
+# the base's at TT against its limit. Release 1.2's TT figure, over the
+# limit, is the bad case that must fail the same test.
+BASE_LEAKAGE_LAYOUTS  := release_1.2:$(GRADE_RESULTS) release_1.3:$(BASE_RESULTS)
+BASE_LEAKAGE_LIMIT_UW := 60
 
-base-leakage: grade-sdc
+# $(call leakage_limit,FIGURE FILE) fails when the file's cells_uw is over the limit.
+leakage_limit = awk -v limit=$(BASE_LEAKAGE_LIMIT_UW) -v name=$(notdir $(1)) \
+    '{ for (i = 1; i < NF; i++) if ($$i == "cells_uw") { found = 1; value = $$(i + 1) } } \
+     END { if (!found) { print "base-leakage: no cells_uw in " name; exit 2 } \
+           if (value + 0 > limit + 0) { print "base-leakage: FAIL, " name " " value " uW over " limit " uW"; exit 1 } \
+           print "base-leakage: PASS, " name " " value " uW within " limit " uW" }' $(1)
+
+base-leakage: base-final grade-final
 	@mkdir -p $(BASE_DIR)/leakage
-	@for corner in TT SS FF; do for layout in $(BASE_LEAKAGE_LAYOUTS); do \
-	  name=$${layout%%:*}; results=$${layout#*:}; \
+	@libs_TT="$(call check_libs,TT)"; libs_SS="$(call check_libs,SS)"; libs_FF="$(call check_libs,FF)"; \
+	for corner in TT SS FF; do for layout in $(BASE_LEAKAGE_LAYOUTS); do \
+	  name=$${layout%%:*}; results=$${layout#*:}; eval libs=\"\$$libs_$$corner\"; \
 	  report=$(abspath $(BASE_DIR))/leakage/$${name}_$$corner.txt; rm -f $$report; \
 	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$$results/6_final.def CHECK_SPEF=$$results/6_final.spef \
-	  CHECK_CORNER=$$corner CHECK_LIBS="$(call check_libs,$$corner)" CHECK_SDC=$(GRADE_SDC) LEAKAGE_REPORT=$$report \
+	  CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SDC=$(GRADE_SDC) LEAKAGE_REPORT=$$report \
 	    $(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) grade1300/leakage.tcl \
 	    > $(BASE_DIR)/leakage/$${name}_$$corner.log 2>&1 || { tail -n 20 $(BASE_DIR)/leakage/$${name}_$$corner.log; exit 1; }; \
 	  test -s $$report || { echo "base-leakage: no figure for $$name at $$corner"; exit 1; }; \
 	  echo "$$corner $$name $$(cat $$report)"; \
 	done; done
+	@$(call leakage_limit,$(BASE_DIR)/leakage/release_1.3_TT.txt)
+	@status=0; $(call leakage_limit,$(BASE_DIR)/leakage/release_1.2_TT.txt) > $(BASE_DIR)/leakage/selftest.log || status=$$?; \
+	  cat $(BASE_DIR)/leakage/selftest.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^base-leakage: FAIL, release_1.2_TT.txt' $(BASE_DIR)/leakage/selftest.log; then \
+	    echo "base-leakage: the limit does not fail release 1.2's figure (exit $$status)"; exit 1; fi; \
+	  echo "base-leakage: the limit fails release 1.2's figure as expected"
+
+# Setup slack at SS at the registers of the units that take register
+# changes, where spare gates would be wired in
+BASE_UNITS := u_ring_node u_frame_control u_qos_arbiter u_timing_generator
+
+base-unit-slack: base-final
+	@mkdir -p $(BASE_DIR)/checks
+	rm -f $(BASE_DIR)/checks/unit_slack.txt
+	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(BASE_DEF) CHECK_SPEF=$(BASE_SPEF) CHECK_CORNER=slow \
+	  CHECK_LIBS="$(CHECK_LIBS_slow)" CHECK_SDC=$(GRADE_SDC) UNIT_PREFIXES="$(BASE_UNITS)" \
+	  UNIT_REPORT=$(abspath $(BASE_DIR))/checks/unit_slack.txt \
+	  $(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) base1300/unit_slack.tcl \
+	  > $(BASE_DIR)/checks/unit_slack.log 2>&1 || { tail -n 20 $(BASE_DIR)/checks/unit_slack.log; exit 1; }
+	@cat $(BASE_DIR)/checks/unit_slack.txt
 
 # Setup slack through each SLVT cell at SS, as for the grade
 base-slvt-slack: base-final
@@ -157,9 +198,12 @@ base-slvt-slack: base-final
 
 .PHONY: base-views base-views-check base-views-update base-rebuilt
 
+# The base's abstract equals release 1.2's, which sign-off compares with the
+# one just built, so only the timing models are kept here.
 BASE_VIEWS_MAKE = $(BASE_CHECK_MAKE) FLOW_SDC=$(GRADE_SDC) VIEWS_RESULTS=$(BASE_RESULTS) VIEWS_LAYOUT=$(BASE_FLOW) \
     VIEWS_DIR=$(BASE_DIR)/views VIEWS_WORK=$(BASE_DIR)/views_work VIEWS_COMMITTED_DIR=base1300/views \
-    VIEWS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) VIEWS_GDS_VT="R L SL"
+    VIEWS_COMMITTED="orizaba_vmf_func_ss.lib orizaba_vmf_func_ff.lib" VIEWS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
+    VIEWS_GDS_VT="R L SL"
 
 base-views: base-gds
 	$(BASE_VIEWS_MAKE) views
@@ -193,9 +237,11 @@ base-signoff: base-gds base-views grade-synth
 	  $(MAKE) --no-print-directory base-route-gate || status=1; \
 	  $(MAKE) --no-print-directory base-own-checks || status=1; \
 	  $(MAKE) --no-print-directory base-scan-shift || status=1; \
+	  $(MAKE) --no-print-directory base-scan-shift-selftest || status=1; \
 	  $(MAKE) --no-print-directory base-equiv || status=1; \
 	  $(MAKE) --no-print-directory base-spare-report || status=1; \
 	  $(MAKE) --no-print-directory base-spare-report-bad || status=1; \
+	  $(MAKE) --no-print-directory base-leakage || status=1; \
 	  exit $$status
 
 base-release: base-gds base-views grade-synth
@@ -208,6 +254,8 @@ base-ci:
 	$(MAKE) --no-print-directory base-final
 	$(MAKE) --no-print-directory base-route-gate
 	$(MAKE) --no-print-directory base-equiv
+	$(MAKE) --no-print-directory base-scan-shift
+	$(MAKE) --no-print-directory base-scan-shift-selftest
 	$(MAKE) --no-print-directory base-spare-report
 	$(MAKE) --no-print-directory base-spare-report-bad
 	$(MAKE) --no-print-directory base-early

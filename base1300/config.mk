@@ -13,7 +13,7 @@ include $(BASE_SCRIPTS)/../grade1300/config.mk
 # ------------------------------------------------------------------------------
 
 # A 24 um grid leaves every row point within 24 um of an island centre, and
-# an island spreads over about 3 um, inside the 30 um reach of the plan.
+# an island spreads over 2 to 8 um, inside the 30 um reach of the plan.
 export SPARE_PITCH             = 24
 export SPARE_PLAN_REACH        = 26
 export SPARE_TIE_FANOUT        = 8
@@ -28,3 +28,11 @@ export FLOW_PRE_CTS_TCL        := $(PRE_CTS_TCL)
 export FLOW_POST_CTS_TCL       := $(POST_CTS_TCL)
 export PRE_CTS_TCL             = $(BASE_SCRIPTS)/cts_spares.tcl
 export POST_CTS_TCL            = $(BASE_SCRIPTS)/cts_hold_spares.tcl
+
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# The routed ECO repairs setup to the recovery's reserve, so that recovery
+# starts from a layout that holds it.
+export ECO_SETUP_MARGIN        = 10
