@@ -36,7 +36,8 @@ BASE_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath base1300/config.mk) WORK_H
     SYNTH_NETLIST_FILES=$(abspath $(GRADE_SYNTH)) SDC_FILE=$(abspath $(GRADE_SDC)) \
     LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES))
 
-BASE_RECOVER_INPUTS := $(BASE_KEYS)/eco base1300/recover.tcl $(GRADE_SDC) $(FLOW_SCAN_SDC) $(FLOW_ESTIMATES)
+BASE_RECOVER_INPUTS := $(BASE_KEYS)/eco base1300/recover.tcl base1300/config.mk $(GRADE_SDC) $(FLOW_SCAN_SDC) \
+    $(FLOW_ESTIMATES)
 BASE_FINAL_INPUTS   := $(BASE_KEYS)/recover flow/final_setup.tcl flow/final_timing.tcl
 
 base-recover: base-eco
@@ -63,7 +64,7 @@ $(BASE_FLOW)/recover.done: $(BASE_KEYS)/recover $(BASE_RESULTS)/5_4_eco.odb
 	rm -f $(BASE_REPORTS)/5_5_recover.rpt
 	FUNC_SDC_FILE=$(abspath $(GRADE_SDC)) SCAN_SDC_FILE=$(abspath $(FLOW_SCAN_SDC)) \
 	  RECOVER_IN_DB=$(abspath $(BASE_RESULTS))/5_4_eco.odb RECOVER_OUT_DB=$(abspath $(BASE_RESULTS))/5_route.odb \
-	  RECOVER_RESERVE_PS=10 RECOVER_REPORT=$(abspath $(BASE_REPORTS))/5_5_recover.rpt \
+	  RECOVER_REPORT=$(abspath $(BASE_REPORTS))/5_5_recover.rpt \
 	  RECOVER_CELLS=$(abspath $(BASE_REPORTS))/5_5_recover_slvt.txt \
 	  $(BASE_ORFS_MAKE) run RUN_SCRIPT=$(abspath base1300/recover.tcl) \
 	  > $(BASE_FLOW)/recover.log 2>&1 || { tail -n 20 $(BASE_FLOW)/recover.log; exit 1; }

@@ -30,9 +30,19 @@ export PRE_CTS_TCL             = $(BASE_SCRIPTS)/cts_spares.tcl
 export POST_CTS_TCL            = $(BASE_SCRIPTS)/cts_hold_spares.tcl
 
 # ------------------------------------------------------------------------------
-# Timing ECO
+# Leakage recovery
 # ------------------------------------------------------------------------------
 
-# The routed ECO repairs setup to the recovery's reserve, so that recovery
-# starts from a layout that holds it.
-export ECO_SETUP_MARGIN        = 10
+# Setup reserve at SS for metal-only changes, 10 ps at sign-off. The flow's
+# extraction read the burst-buffer write paths 6.2 ps better than sign-off
+# after a first recovery to 10 ps (sign-off +4.4 ps), so the flow keeps 20.
+# Paths into and out of the registers of the units that take register
+# changes keep 45 ps in the LVT to RVT pass, the cost of a spare NAND2 at the
+# islands' reach.
+export RECOVER_RESERVE_PS      = 20
+export RECOVER_UNIT_RESERVE_PS = 45
+export RECOVER_UNITS           = $(SPARE_DENSE_UNITS)
+
+# The routed ECO repairs setup to the same reserve, so that recovery starts
+# from a layout that holds it.
+export ECO_SETUP_MARGIN        = $(RECOVER_RESERVE_PS)

@@ -8,6 +8,7 @@
 # setup path through the cell keeps the reserve at SS afterwards, read
 # incrementally after every swap before it.
 set reserve     $::env(RECOVER_RESERVE_PS)
+set unit_reserve $::env(RECOVER_UNIT_RESERVE_PS)
 set hold_floor  10.0
 set report_file $::env(RECOVER_REPORT)
 set cells_file  $::env(RECOVER_CELLS)
@@ -196,6 +197,91 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Register changes land in a few units, where a metal-only change wires a
+# spare gate into a path. Cells on the paths into and out of those units'
+# registers go from LVT to RVT only where the unit reserve stays, which is
+# about the cost of a spare gate at the islands' reach.
+set unit_cells [dict create]
+set unit_nets {}
+set backward {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach unit $::env(RECOVER_UNITS) {
+        if {![string match "${unit}.*" $name]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend unit_nets [$iterm getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "D"} {
+                lappend backward [$iterm getNet]
+            }
+        }
+    }
+}
+
+proc unit_stop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] || [$master isBlock] || [dict exists $::kept [$inst getName]]}]
+}
+
+set seen [dict create]
+while {[llength $unit_nets] > 0} {
+    set net [lindex $unit_nets end]
+    set unit_nets [lrange $unit_nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [unit_stop $inst] || [dict exists $unit_cells [$inst getName]]} {
+            continue
+        }
+        dict set unit_cells [$inst getName] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend unit_nets [$output getNet]
+            }
+        }
+    }
+}
+set seen [dict create]
+while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [unit_stop $inst]} {
+            continue
+        }
+        dict set unit_cells [$inst getName] 1
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend backward [$input getNet]
+            }
+        }
+    }
+}
+puts "recover: [dict size $unit_cells] cells on the paths of the registers of $::env(RECOVER_UNITS)"
+
+proc cell_reserve {inst to} {
+    if {$to eq "R" && [dict exists $::unit_cells [$inst getName]]} {
+        return $::unit_reserve
+    }
+    return $::reserve
+}
+
 proc kept_reason {inst} {
     set master [$inst getMaster]
     if {![is_logic_cell $master] || [$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
@@ -314,11 +400,14 @@ foreach {scene delay bound} $scene_limits {
 # setup slack under the new master. The cell must keep the reserve, and no
 # scene may fall below its limit, or below its value before the swap where
 # that was lower already.
-proc try_swap {inst target} {
+proc try_swap {inst target {reserve ""}} {
+    if {$reserve eq ""} {
+        set reserve $::reserve
+    }
     set master [$inst getMaster]
     $inst swapMaster $target
     set slack [cell_slack $inst max]
-    set keeps [expr {$slack >= $::reserve}]
+    set keeps [expr {$slack >= $reserve}]
     set worst [dict create]
     foreach {scene delay bound} $::scene_limits {
         if {!$keeps} {
@@ -361,13 +450,14 @@ proc recover_pass {title from to} {
     foreach entry [candidates $from] {
         lassign $entry inst slack
         set target [target_master $inst $to]
+        set reserve [cell_reserve $inst $to]
         if {$target eq ""} {
             dict incr counts no_target
-        } elseif {$slack < $::reserve} {
+        } elseif {$slack < $reserve} {
             dict incr counts below
         } else {
             dict incr counts tried
-            dict incr counts [expr {[lindex [try_swap $inst $target] 0] ? "accepted" : "undone"}]
+            dict incr counts [expr {[lindex [try_swap $inst $target $reserve] 0] ? "accepted" : "undone"}]
         }
     }
     dict set counts seconds [expr {([clock milliseconds] - $begin) / 1000.0}]
@@ -549,6 +639,8 @@ dict for {reason count} $reasons {
 if {[llength $named_outside] > 0} {
     lappend lines "Clock tree names outside the traced clock network: [lrange $named_outside 0 19]"
 }
+lappend lines [format "Paths of the unit registers: %d cells, LVT to RVT with a %s ps reserve" \
+                   [dict size $unit_cells] $unit_reserve]
 lappend lines ""
 
 lappend lines "Swaps by pass"
