@@ -292,3 +292,128 @@ fixes are listed below.
      - Marked as estimates. The cost of an offset stays as it is, and the
        slack that it leaves falls with the period.
      - None needed, a text change.
+
+4. Tape-out Base of the 1.3 GHz Grade
+=====================================
+
+The plan of release 1.3 (specification section 14), its scripts and a routed
+layout with the islands but before recovery were read in one reading aimed
+at failures across the spares, the recovery, scan, equivalence and the
+sign-off comparison with release 1.2. The cases that held are listed after
+the table. The faults found and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 25
+     - The recovery fills every path down to the 10 ps reserve, but the
+       fastest spare gate takes 15.8 ps and a NAND2 at the islands' reach
+       42.6 ps at SS, so a metal-only change in the frame control or the QoS
+       arbiter would find no slack left for it.
+     - serious
+     - Cells on the paths into and out of the registers of the ring node,
+       frame control, QoS arbiter and timing generator go from LVT to RVT
+       only where 45 ps remains. The plan states that a spare gate fits only
+       a path with that much slack (specification sections 14.1 and 14.5).
+     - ``make base-unit-slack``: slack at SS at every register of the four
+       units before and after recovery (run ``base_recover``).
+   * - 26
+     - The scan trace failed the base with 204 scan flops on no chain and
+       306 scan enables not from ``scan_en``, and skipping every ``spare_``
+       name would let a spare wired into logic pass off the chains.
+     - serious
+     - A spare flop or clock gate stays off the chains only while every
+       input is tied by its own island. A spare wired in counts as any
+       other flop or gate.
+     - ``make base-scan-shift`` (204 idle spare flops, 102 idle spare clock
+       gates), and ``make base-scan-shift-selftest``: a spare clocked and
+       fed from logic, and chain 5 cut at a spare tie, fail.
+   * - 27
+     - Putting a spare flop on the nearest chain puts a clk_ring island's
+       flop on the clk_pix chain: island 092, placed for the ring node, lies
+       0.3 um from a chain 14 flop.
+     - serious
+     - A spare flop goes on the nearest chain of its own clock domain
+       (specification section 14.4).
+     - The scan trace, which fails a flop of a foreign clock on a chain.
+   * - 28
+     - The leakage, SLVT and reserve targets were only printed, so a base at
+       90 uW would have passed ``make base-signoff``.
+     - serious
+     - ``make base-leakage`` fails above 60 uW at TT and is seen to fail on
+       release 1.2's 95.2 uW. The sign-off goal on setup at SS is +10 ps.
+       The recovery writes every SLVT cell left with the slack its swap
+       would leave, and marks any whose trial keeps the reserve.
+     - ``make base-leakage`` in ``make base-signoff``; sign-off ``goals``;
+       ``5_5_recover_slvt.txt``.
+   * - 29
+     - A swap judged only by the slack through its own cell moved a path
+       that does not pass through it, by the slew of a shared driver
+       (10.50 to 9.89 ps), and the stage ended under the reserve.
+     - medium
+     - Each swap is also held to every scene's worst setup at SS and worst
+       hold at FF, and the stage checks both again after a new extraction.
+     - Recovery report: setup +10.00 ps incrementally and after
+       extraction (run ``base_recover``).
+   * - 30
+     - The ECO aimed at 0 ps of setup, so a layout that left it between 0
+       and 10 ps could not be recovered at all.
+     - medium
+     - The base's ECO stage repairs setup to the 10 ps reserve.
+     - ``base1300/config.mk``, ECO report of run ``base_flow``.
+   * - 31
+     - ``[frozen]`` compares with release 1.2's layout rebuilt from the same
+       pin order, so a change of the pin order moves both and passes.
+     - medium
+     - The base's abstract is compared with release 1.2's committed abstract
+       (``grade1300/views/orizaba_vmf.lef``), and only the timing models are
+       committed under ``base1300/views/``.
+     - Sign-off ``rebuilt``: the built abstract is byte-identical to release
+       1.2's.
+   * - 32
+     - CI did not run the base at all.
+     - medium
+     - CI runs ``make base-ci`` in place of the grade's own flow.
+     - ``.ci/run``.
+   * - 33
+     - The chain table of the integration notes gives chain 14 as not
+       inverting, but on release 1.2 and the base it holds 913 flops and 60
+       inverters and inverts.
+     - medium
+     - The integration notes give release 1.3's whole chain table from the
+       trace of its routed netlist.
+     - ``make base-scan-shift`` (integration notes, section 14.3).
+   * - 34
+     - Using a spare clock gate was not described. Hung on a leaf, it adds
+       93 ps at SS below the balanced tree, and its SE stays tied.
+     - medium
+     - The plan takes a spare gate's clock from the trunk level where the
+       design's gates sit, or times the extra latency, and joins SE to
+       ``scan_en`` (specification section 14.4).
+     - The clock-tree check and the scan trace of the changed netlist.
+   * - 35
+     - The tie fanout of 8 had no stated source, and the flow warns that
+       every spare tie holds too many pins.
+     - low
+     - The plan states that the tie's Liberty view sets no limit and that 8
+       keeps each tie net inside its island. The warning is expected.
+     - ``make base-spare-report`` counts the loads of every tie.
+
+The cases that held were these. Every island holds its 27 cells and 8 ties
+(63 inputs), and the 102 islands hold 389.6 um2, 2.5% of the standard cells.
+The reach was recomputed from the DEF, worst 26.6 um. The flop and clock
+gate masters are the design's own types. Tie nets stay inside their island
+with at most 8 loads, and spare outputs are open. A register-by-register
+proof with an unloaded spare flop and a NAND2 with tied inputs passed, as did
+the sign-off's ``equiv``, ``frozen``, ``structure``, ``crossings``,
+``electrical`` and ``slack`` on that layout. The clock-network trace of the
+recovery missed no cell of the tree, and the three Vt flavours of a cell
+differ only in implant layers. Between insertion and the post-tree hook only
+the tree build and legalization run. Rows are cut around the macros, so no
+spare lies under one. The synchronizers' first stages were RVT already.

@@ -940,3 +940,60 @@ synthesized and routed netlists (``gatesim``, 24 of 24).
 * The clock ratio is fixed within a run, so the FIFO's fill is seen only at
   the two ratios that the configurations run, the release's and the
   grade's.
+
+9. Tape-out Base of the 1.3 GHz Grade
+=====================================
+
+Release 1.3 is release 1.2 built again with spare-cell islands and a leakage
+recovery stage (specification section 14). Its RTL, testbench and design
+description are release 1.2's, so its sign-off configuration
+(``signoff/orizaba_vmf_1300_base.toml``) runs the twelve tests of section 8
+at the grade's clocks on the base's synthesized and routed netlists. What
+the base adds is checked by the runs below.
+
+9.1 Checks of the Base
+----------------------
+
+Each check below runs in ``make base-signoff``, and each own check but the
+equivalence is seen to fail on a bad input in the same run.
+
+=========================  ================================================  ==============================================
+Check                      Passes when                                       Bad input that must fail it
+=========================  ================================================  ==============================================
+``base-spare-report``      every island holds its cells, every spare input   the layout with island 001 removed
+                           is tied in its island with at most 8 loads a      (``base-spare-report-bad``): reach 37.1 um and
+                           tie, every output is open, every type is within   the island missing from the plan
+                           30 um of every cell, and the spares are 1% to
+                           3% of the cell area
+``base-scan-shift``        16 chains trace and shift, and spares are off     a spare clocked and fed from logic, and chain 5
+                           the chains only while every input is tied         cut at a spare tie
+                                                                             (``base-scan-shift-selftest``)
+``base-leakage``           standard-cell leakage at TT is at most 60 uW      release 1.2's layout (95.2 uW)
+``base-equiv``             the routed netlist equals release 1.1's RTL       none in the base's run; the same check fails
+                           through the grade's synthesis                     on its bad input in ``make ci``
+Sign-off ``goals``         setup at SS at least +10 ps, hold at FF at        none of its own
+                           least +5 ps, throughput at least 2.85
+=========================  ================================================  ==============================================
+
+``make base-unit-slack`` and ``make base-slvt-slack`` report the slack at
+the registers of the four units that take register changes and through every
+SLVT cell, and the recovery writes every SLVT cell left with the slack that
+its swap would leave. These are reports with no limit of their own.
+
+9.2 Not Checked
+---------------
+
+* No metal-only change has been made on the base. The use of a spare, the
+  ``[frozen]`` comparison with ``base_layers`` and the scan chain update of
+  specification section 14.4 are planned but not run.
+* The spare cells are not simulated. Their outputs are open, so no test
+  observes them, and gate-level simulation starts their flops from a random
+  state that nothing reads.
+* The recovery judges setup in the flow's extraction with a 20 ps reserve,
+  which covers the 6.2 ps by which sign-off read the burst-buffer write
+  paths lower. The difference was measured on those paths of one layout
+  only.
+* The unit reserve of 45 ps holds only in the LVT to RVT pass. Paths of the
+  four units that had less slack before recovery, or whose SLVT cells went to
+  LVT, keep less.
+* The weaknesses of section 8.3 stand.
