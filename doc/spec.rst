@@ -1488,3 +1488,254 @@ Measured on the grade's layout with the workload at its own clocks (run
 The floorplan, the macro placement, the pin order, the power grid and the
 scan plan (sixteen chains, one domain each) are release 1.1's. The die is
 283.986 x 228.15 um.
+
+14. Tape-out Base of the 1.3 GHz Grade
+======================================
+
+Release 1.3 is the layout of the 1.3 GHz grade that goes to tape-out. It is
+release 1.2 built again with two additions: islands of spare cells, which a
+later metal-only change can wire into the logic, and a leakage recovery stage,
+which returns cells that the timing does not need to a higher threshold
+voltage. The RTL is release 1.1's, and the constraints, the floorplan, the
+macro placement, the pin order, the power grid and the scan plan are release
+1.2's. The outline, the pins and the pin order are unchanged, so the chip top
+takes release 1.3 into release 1.2's slot. The flow settings are in
+``base1300/config.mk`` and the flow's targets in ``base1300/base.mk``.
+
+14.1 Island contents
+--------------------
+
+Every island holds the cells below. A two-input multiplexer is built from an
+AO22 and an inverter on its select, since the library has no multiplexer
+cell. The instance names are ``spare_NNN_ROLEk``, where ``NNN`` is the island
+number and ``k`` counts cells of one role.
+
+=======  ====================  =====  ==============================================
+Role     Master                Count  Use
+=======  ====================  =====  ==============================================
+flop     SDFHx1_ASAP7_75t_L    2      scan flop, the design's own type
+icg      ICGx1_ASAP7_75t_R     1      clock gate, the design's own type and Vt
+buf      BUFx6f_ASAP7_75t_L    2      repeater or fanout buffer, 60 um of wire
+xor      XOR2x2_ASAP7_75t_L    1      parity, compare
+xnor     XNOR2x2_ASAP7_75t_L   1      parity, compare
+aoi      AOI22x1_ASAP7_75t_L   2      and-or gate
+oai      OAI22x1_ASAP7_75t_L   2      or-and gate
+mux      AO22x1_ASAP7_75t_L    2      multiplexer data gate
+muxinv   INVx1_ASAP7_75t_L     2      multiplexer select inverter
+nand     NAND2x1_ASAP7_75t_L   4      general logic
+nor      NOR2x1_ASAP7_75t_L    4      general logic
+inv      INVx2_ASAP7_75t_L     4      general logic, polarity
+tie      TIELOx1_ASAP7_75t_R   8      ties of the 63 inputs, 8 a tie at most
+=======  ====================  =====  ==============================================
+
+The logic cells are LVT at x1 or x2, and the flops LVT, because a spare gate
+on a clk_core path must fit the slack of that path. Their delays at SS with a
+20 ps input slew are listed below (``base1300/spare_delays.py``, run
+``spare_delays``), with a load of 2.88 fF for a gate and of 11.52 fF for the
+buffer (60 um of wire at 0.17 fF/um with one input) and the clock gate.
+
+====================  =========  =============  ============
+Master                To pin     Delay at SS    Of 769 ps
+====================  =========  =============  ============
+SDFHx1_ASAP7_75t_L    QN         72.9 ps        9.5%
+ICGx1_ASAP7_75t_R     GCLK       93.2 ps        12.1%
+BUFx6f_ASAP7_75t_L    Y          29.6 ps        3.9%
+XOR2x2_ASAP7_75t_L    Y          45.6 ps        5.9%
+AO22x1_ASAP7_75t_L    Y          42.5 ps        5.5%
+AOI22x1_ASAP7_75t_L   Y          28.0 ps        3.6%
+NAND2x1_ASAP7_75t_L   Y          27.9 ps        3.6%
+NOR2x1_ASAP7_75t_L    Y          24.7 ps        3.2%
+INVx2_ASAP7_75t_L     Y          15.8 ps        2.1%
+====================  =========  =============  ============
+
+A gate of 16 to 46 ps fits a clk_core path with that much slack at SS. A
+spare at the 26 um reach adds about 4.4 fF of wire each way, which takes a
+NAND2x1 to 42.6 ps and an AO22x1 to 55.2 ps at 5.76 fF. The 10 ps reserve of
+section 14.5 is smaller than any of these, so a change can use a spare gate
+only on a path that kept more slack than the gate costs. Section 14.7 gives
+the slack left at the registers of the units that take register changes.
+SLVT would save about 15% of these delays, but 3,570 spare cells in SLVT would
+add about a quarter to the recovered design's leakage, so the spares stay
+LVT. The clock gate is RVT like the design's
+twelve gates, so that a gated branch built from a spare matches their delay.
+A spare cell's Vt can't be changed by a metal-only change.
+
+14.2 Grid and density
+---------------------
+
+Island centres lie on a square grid of 24 um over the core, with the grid
+centred in the core area. A centre that falls on a macro moves to the
+nearest row if that is within half a pitch, and is dropped otherwise. A
+Manhattan reach of 24 um from a grid point covers its square, and an island
+spreads over about 2 to 8 um, so every standard cell lies within the 30 um
+reach of each spare type. After the grid, the plan samples every fifth row
+every 3 um and adds an island at the farthest point until every point lies
+within 26 um of a centre.
+
+The ring node's registers, the frame control, the QoS arbiter and the timing
+generator take register changes, so the islands are denser there. For each
+of these units the box that holds the middle 80% of its cells (10th to 90th
+percentile in x and in y) gets a second island at the centre of every grid
+square inside it, unless an island already lies within 8 um. The unit boxes
+overlap, so the frame control's squares also serve most of the timing
+generator. Release 1.3's plan is given below (run ``base_flow``).
+
+=========================  ========  ==================  ===================
+Region                     Islands   Box (um)            Area per island
+=========================  ========  ==================  ===================
+Grid                       92        whole core          576 um2
+Frame control              7 added   73.7-274.2 x        350 um2
+                                     116.9-146.6
+Ring node                  2 added   52.4-112.6 x        380 um2
+                                     116.1-147.7
+QoS arbiter                1 added   66.6-86.3 x         250 um2
+                                     150.1-162.8
+Timing generator           0 added   54.1-239.1 x        329 um2
+                                     116.6-159.3
+Coverage pass              0         whole core          none
+=========================  ========  ==================  ===================
+
+The 102 islands hold 3,570 cells of 389.6 um2, 2.5% of the standard-cell
+area, within the 1% to 3% allowed.
+
+14.3 Placement and ties
+-----------------------
+
+The islands are placed by the grade's flow after detailed placement and
+before the clock tree (``base1300/spare_insert.tcl``, run from the flow's
+pre-tree hook). Each cell takes the free, legal site nearest to its island's
+centre and is fixed there, so the tree, the repairs and the legalizer work
+around it. The placed design is the grade's, and the tree, the repair and
+the routing are redone with the islands in place. Inserting the spares into
+the free sites of release 1.2's routed database would keep its tree and
+wires, but would need an incremental route through the finished wiring and
+would leave each island wherever fill remains. Both give the same coverage,
+and the flow's way keeps every step of the grade's flow and its checks.
+
+Every input of a spare cell, the flops' and the clock gate's clock pins
+included, is tied low by a tie cell of its own island, eight inputs at most a
+tie. The tie's Liberty view sets no fanout or load limit. Eight inputs keep
+each tie net inside its island, under about 5 fF. The outputs are left open. A low clock, enable and data hold every spare
+flop and gate static, so the spares draw leakage only. Spare cells and their
+tie nets are dont_touch, so repair, resizing, buffering and the recovery of
+section 14.5 skip them. Fill removal takes only fill cells, by their masters,
+so it never takes a spare. The
+flops are held once the tree is built, because the tree builder stops on a
+dont_touch register.
+
+14.4 Using a spare by metal
+---------------------------
+
+A metal-only change cuts a spare input from its tie net and joins it to the
+new logic, and joins the spare's output to its loads. The spare keeps its
+place and master, and the base layers stay as they are.
+
+A spare flop joins a clock domain when its CLK pin is joined to a leaf net of
+that domain's tree near the island. That adds one sink to a leaf buffer, so
+the change must time the flop's clock arrival and the leaf's skew. Spare
+flops are kept off the scan chains, because a flop whose clock is tied off
+cannot shift, and clocking 204 unused flops would load the trees and need
+hold repair on their shift paths. Every flop of the design stays on its chain.
+A change that uses a spare flop puts it by metal on the nearest chain of
+its own clock domain (chains 0 to 13 for clk_core, 14 for clk_pix, 15 for
+clk_ring), never on the nearest chain as such, because a clk_ring island
+(island 092, placed for the ring node) lies 0.3 um from a clk_pix chain
+flop. The net from one chain flop's QN to the next flop's SI is cut, the first QN is
+joined to the spare's SI and the spare's QN to the next SI, and SE is joined
+to the nearest net of the scan_en tree. The chain grows by one flop, and the
+shift data past the spare is inverted once more, since the flop has QN only.
+The chain table of the integration notes and the scan-shift check must then
+be updated, and hold on the two new shift paths checked at FF, with a spare
+buffer as delay if needed. The scan-shift check lets a spare flop or clock
+gate stay off the chains only while every input is tied in its own island,
+so a spare that a change wires in without a chain fails it.
+
+A spare clock gate takes its clock from the level of the tree where the
+design's gates sit, that is from the trunk above the balanced leaves, or the
+change must time the extra latency. A gate hung on a leaf net adds its own
+93 ps at SS below the balanced tree, which the launching and capturing flops
+of its branch see as skew. Its SE pin is joined to the scan_en tree, as the
+design's gates are.
+
+14.5 Leakage recovery
+---------------------
+
+The recovery stage (``base1300/recover.tcl``) runs on the routed database
+after the timing ECO stage, with the routed wires' own extraction, setup at
+SS and hold at FF, both modes. It swaps cells to the next higher threshold
+voltage with the same footprint, SLVT to LVT and then LVT to RVT, so no cell
+moves and no wire changes. Each swap is timed at once. It is kept if the
+worst setup path through the cell keeps the reserve at SS and undone
+otherwise, so every swap is judged against the slack that the swaps before it
+left. Cells are tried in order of falling slack. A last pass tries every SLVT
+cell left once more and records the slack that its swap would leave.
+
+The stage never swaps a clock-tree cell, a spare cell, a dont_touch cell or a
+cell on a port's net, whose delay the pin budgets of section 13.1 count on.
+Hold at FF must stay at least 5 ps at sign-off. Because the flow's extraction
+reads the scan-input hold paths up to 4 ps longer than sign-off's, the stage
+demands at least 10 ps, or the value before the stage if lower, and undoes
+any swap in the fan-in of an endpoint that falls under it.
+
+The reserve is 10 ps of setup slack at SS at sign-off, the worst slack that
+the stage may leave. It is kept for the metal-only changes that the spares
+are for. The stage counts it in the flow's extraction, which reads long,
+heavily loaded wires faster than sign-off does: after a first recovery to
+10 ps in the flow, sign-off read the burst-buffer write paths 6.2 ps lower,
+at +4.4 ps. The flow therefore keeps 20 ps, and the routed ECO stage
+before the recovery repairs setup to the same 20 ps. Cells on the paths into
+and out of the registers of the ring node, frame control, QoS arbiter and
+timing generator go from LVT to RVT only where 45 ps remains, the cost of a
+spare NAND2 at the islands' reach (section 14.1). The SLVT to LVT pass keeps
+the 20 ps reserve everywhere, so that no SLVT cell is left whose swap would
+keep it.
+
+14.6 Targets
+------------
+
+Release 1.3 must meet release 1.2's targets and those below.
+
+==============================================  ==============================
+Target                                          Limit
+==============================================  ==============================
+Spare area                                      1% to 3% of the standard cells
+Reach of each spare type from every cell        30 um, Manhattan
+Worst setup slack at SS after recovery          +10 ps
+Hold slack at FF                                +5 ps
+Standard-cell leakage at TT                     60 uW at most (release 1.2:
+                                                95.2 uW)
+SLVT cells whose swap to LVT keeps the reserve  none
+Throughput at the grade's clocks                2.85 pixels per cycle
+==============================================  ==============================
+
+The leakage at SS and FF and the workload power at the grade's clocks are
+reported beside release 1.2's.
+
+14.7 Measured
+-------------
+
+The base's figures against the targets are given below, from the flow and
+the sign-off of release 1.3 (runs ``base_flow``, ``base_recover``, ``base_leakage`` and
+``base_signoff_slack``).
+
+==============================================  ==============================
+Figure                                          Release 1.3
+==============================================  ==============================
+Islands, spare cells, spare area                102, 3,570, 389.6 um2 (2.51%)
+Worst reach of a spare type                     26.49 um (XOR2/XNOR2)
+Worst setup slack at SS, flow / sign-off        +20.0 / +15.5 ps
+Hold slack at FF, sign-off                      +9.3 ps
+Standard-cell leakage at TT                     36.5 uW (release 1.2: 95.2 uW)
+SLVT cells                                      702 of 100,115 (7,970 before
+                                                the recovery)
+SLVT cells whose swap keeps the reserve         none of 701 tried, one port
+                                                buffer kept
+Throughput at the grade's clocks                3.00 pixels per cycle
+==============================================  ==============================
+
+The recovery left every register of the ring node and 885 of the timing
+generator's 886 D inputs with 45 ps or more at SS. Of the frame control's
+2,433 and the QoS arbiter's 101 D inputs, 70 and 68 keep less, down to
+10 to 25 ps, because the SLVT to LVT pass works to the 20 ps reserve on
+every path. Before the recovery every one of them had 45 ps or more
+(``make base-unit-slack``).
