@@ -56,3 +56,12 @@ grade_signoff_own_clocks,2026-12-26,1911165,sign-off,3,86354,15123.2,24.2,,8.8,,
 signoff_clean_clone_1.2b,2026-12-26,1911165,sign-off,3,86354,15123.2,24.2,,8.8,,0,"make signoff from a fresh clone with an empty HOME, 2 h 3 min: SIGNOFF PASS orizaba_vmf (30 passed), SIGNOFF PASS orizaba_vmf_eco (31), SIGNOFF PASS orizaba_vmf_1300 (31), record compared for each; routed gate, own checks, scan shift and routed equivalence pass for the three, drop estimate passes; netlists, DEFs and views bit-identical to the working tree's, GDS apart from date records"
 release_1.2,2026-12-26,d96474e,release,3,86354,15123.2,24.2,,8.8,,0,"make grade-release on the layout of signoff_clean_clone_1.2b (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300, 32 passed (lock, record 17 of 17, faults, mutants 27/30 and 19/20 by the main bench, coverage 100/100, power 184.3 mW, ir 1.43%, frozen, slack +24.2 / +8.8 ps, drc, lvs); 26 min"
 ci_clean_clone_1.2b,2026-12-26,e6d8e02,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 26 min 15 s: make ci as before, with the 1.3 GHz grade beside it (bench at the grade's own clocks, flow through detailed routing, routed gate, equivalence to release 1.1's RTL, early sign-off); the grade's final DEF bit-identical to the working tree's"
+spare_delays,2026-12-26,547daec,spare cells,3,,,,,,,,"python3 base1300/spare_delays.py on the SS Liberty: spare masters at 20 ps input slew, 2.88 fF (gates) or 11.52 fF (buffer, clock gate): NAND2x1 27.9, NOR2x1 24.7, INVx2 15.8, AOI22x1 28.0, AO22x1 42.5, XOR2x2 45.6, BUFx6f 29.6, SDFHx1 clock to QN 72.9, ICGx1 93.2 ps"
+base_recover_10,2026-12-26,faa5c33,recovery,3,,,10.0,,10.45,,,"first recovery with a 10 ps reserve in the flow: SLVT 7969 to 493, LVT to RVT 9490, setup +10.0 ps and hold +10.45 ps in the flow, 352 s at 8 threads; standard-cell leakage 32.4 uW at TT"
+base_signoff_first,2026-12-26,c13adce,sign-off,3,86354,15508,4.4,,9.3,,0,"make base-signoff on the first recovery to 10 ps in the flow (run base_recover_10: SLVT 7969 to 493, leakage 32.4 uW at TT): SIGNOFF FAIL orizaba_vmf_1300_base, 30 passed, goal setup_slack_func_SS_ns 4.4 ps under 10 ps on the burst-buffer write paths; own checks, scan shift with its bad case, equivalence, spare report with its bad case pass"
+base_flow,2026-12-26,47397af,layout,3,100115,15508,20.0,0.0,10.45,1,0,"make base-views: the grade's flow with 102 spare islands (3570 cells, 389.6 um2, 2.51%) placed before the tree; ECO to a 20 ps setup margin; flow figures on the flow's extraction after recovery; 0 router violations; 10 min from the netlist with the recovery"
+base_recover,2026-12-26,47397af,recovery,3,,,20.0,,10.45,,,"recovery with a 20 ps reserve in the flow and 45 ps on the LVT to RVT swaps of the four units' register paths (26825 cells): SLVT 7970 to 702, LVT to RVT 7799, SLVT check 6 of 1408, no swap undone for hold, 359 s at 8 threads; SLVT table 560/136/4/2 in 10-25/25-50/50-100/100-200 ps; unit D pins under 45 ps: frame control 70 of 2433, QoS arbiter 68 of 101"
+base_signoff_slack,2026-12-26,47397af,sign-off,3,,,15.5,,9.3,,,"signoff run --only slack,electrical,clocks,goals on the base: slack 36 of 36, electrical 13 of 13, clocks 22 of 22, setup +15.5 ps at SS, hold +9.3 ps at FF; goals not judged without the bench figures"
+ci_clean_clone_1.3,2026-12-26,47397af,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 30 min 42 s while a whole make signoff ran beside it in another clone; the base's branch (bench, flow with islands and recovery, gate, equivalence, scan shift and its bad case, spare report and its bad case, early sign-off) ended after 20 min, make ci after 31 min"
+base_leakage,2026-12-26,47397af,leakage,3,,,,,,,,"make base-leakage, default activity, standard cells: TT 36.5 uW (release 1.2 95.2), SS 358.0 (700.8), FF 22.6 (60.4); macros 2320.2 uW at every corner from their typical view; limit 60 uW at TT passes, and fails release 1.2 as expected"
+base_checks,2026-12-26,47397af,own checks,3,,,,,,,,"make base-own-checks, base-scan-shift and base-equiv on the final layout: hold buffers 1.84% (3426), SLVT 0.70% (702 of 100115), outline unchanged, clk_core insertion 354.9/216.2 ps, skew 18.5/20.0 ps, offsets -65.7/-37.4 and -60.0/-46.6 ps; 16 chains and 19700 flops shift with 204 idle spare flops and 102 idle spare clock gates off the chains; routed netlist equivalent to release 1.1's RTL through the grade's synthesis"
