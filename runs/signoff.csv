@@ -29,6 +29,21 @@ orizaba_vmf_1300,setup_slack_ns,0.024208
 orizaba_vmf_1300,synth_cells,86354
 orizaba_vmf_1300,timed_endpoints,85324
 orizaba_vmf_1300,wire_length_um,778701
+orizaba_vmf_1300_base,bench_cycles,237659
+orizaba_vmf_1300_base,bench_pixels_per_cycle,3
+orizaba_vmf_1300_base,cell_area_um2,15507.9
+orizaba_vmf_1300_base,core_area_um2,62597.6
+orizaba_vmf_1300_base,die_area_um2,64791.4
+orizaba_vmf_1300_base,excepted_endpoints,4801
+orizaba_vmf_1300_base,exceptions,23
+orizaba_vmf_1300_base,hold_slack_ns,0.009253
+orizaba_vmf_1300_base,max_delays_ns,8.0675
+orizaba_vmf_1300_base,period_ns,0.769
+orizaba_vmf_1300_base,power_mw,184.114
+orizaba_vmf_1300_base,setup_slack_ns,0.015468
+orizaba_vmf_1300_base,synth_cells,86354
+orizaba_vmf_1300_base,timed_endpoints,85324
+orizaba_vmf_1300_base,wire_length_um,782752
 orizaba_vmf_eco,bench_cycles,214759
 orizaba_vmf_eco,bench_pixels_per_cycle,3
 orizaba_vmf_eco,cell_area_um2,14911.9
