@@ -50,6 +50,26 @@ sections 1.2 and 8). Its views are those of `make grade-views`, with the
 abstract and timing models kept in `grade1300/views/` (integration notes,
 section 13).
 
+Release 1.3 is the tape-out base of the 1.3 GHz grade: release 1.2 placed,
+clocked and routed again with 102 islands of spare cells for later
+metal-only changes, and with a leakage recovery stage that returns cells the
+timing does not need to a higher threshold voltage (specification section
+14, integration notes section 14). It keeps release 1.2's RTL, outline,
+pins, pin order and abstract, and is the grade that chip integration takes.
+It is commit ba819a2. Its layout was rebuilt from a clean checkout of
+commit 47397af by `make signoff`, which gave SIGNOFF PASS for release 1.0
+(30 checks), the ECO's configuration (31), the grade (31) and the base
+(`SIGNOFF PASS orizaba_vmf_1300_base: 30 passed`), each with its own checks,
+scan shift and routed equivalence, and rebuilt the layouts of releases 1.0,
+1.1 and 1.2 bit-identical (run `signoff_clean_clone_1.3`). The base's release
+run on that layout, with the locked files compared and nothing pending, ended
+`SIGNOFF PASS orizaba_vmf_1300_base: 32 passed` (run `release_1.3`,
+`runs/base_1300.rst`). Its abstract is release 1.2's
+(`grade1300/views/orizaba_vmf.lef`), its timing models are kept in
+`base1300/views/`, and `make base-views` builds the rest.
+
+![Release 1.3 with its spare islands marked](runs/base_routed.png)
+
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
@@ -159,6 +179,45 @@ releases 1.0 and 1.1 above are unchanged.
 | Whole sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff_clean_clone_1.2b` |
 | Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks | `release_1.2` |
 
+### Tape-out base of the 1.3 GHz grade (release 1.3)
+
+The base's targets on its own layout are given below. Sign-off figures come from `make signoff` in a clean
+checkout of commit 47397af (run `signoff_clean_clone_1.3`), whose figures
+of the base are recorded in `runs/signoff.csv`, and from the release run
+`release_1.3`. The spare, recovery, leakage and own-check figures come from
+runs `base_flow`, `base_recover`, `base_leakage` and `base_checks` on the
+same layout, which the clean checkout rebuilt bit-identical
+(`runs/base_1300.rst`).
+The tables of releases 1.0, 1.1 and 1.2 above are unchanged.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Spare islands | every standard cell within 30 um of each spare type | 102 islands, worst reach 26.49 um (XOR2/XNOR2) | `make base-spare-report`, `base_flow` |
+| Island contents | 2 scan flops, 4 NAND2, 4 NOR2, 4 INV, 2 AOI22, 2 OAI22, 2 XOR2/XNOR2, 2 muxes, 2 buffers for 60 um, 1 clock gate | every island, with 8 ties of 8 inputs at most | `make base-spare-report` |
+| Spare area | 1% to 3% of the standard cells | 2.51% (389.6 um2, 3,570 cells) | `make base-spare-report` |
+| Spare inputs and outputs | inputs tied through tie cells, outputs open | 6,426 inputs on 816 ties, every output open | `make base-spare-report` |
+| Spare report on a bad layout | fails | fails with island 001 removed (reach 37.1 um) | `make base-spare-report-bad` |
+| Setup slack after recovery, SS | at least +10 ps | +15.5 ps (+20.0 ps in the flow's extraction) | sign-off `slack`, goal |
+| Hold slack, FF | at least 5 ps | +9.3 ps | sign-off `slack`, goal |
+| Standard-cell leakage, TT | at most 60 uW (release 1.2: 95.2 uW) | 36.5 uW | `make base-leakage` |
+| Standard-cell leakage, SS / FF | none (release 1.2: 700.8 / 60.4 uW) | 358.0 / 22.6 uW | `make base-leakage` |
+| SLVT cells whose swap to LVT keeps the reserve | none | none of the 701 tried; 1 port buffer kept | recovery table, `make base-slvt-slack` |
+| SLVT cells | at most 35% | 0.70% (702 of 100,115; 7,970 before the recovery) | own check `slvt_share` |
+| Power, workload at the grade's clocks, TT | none (release 1.2: 184.3 mW) | 184.1 mW: clock 13.9, sequential 28.1, combinational 3.8, macros 138.3, of it leakage 2.36 | sign-off `power` |
+| Static IR drop | at most 2.5% per rail | 1.59% VDD, 1.57% VSS | sign-off `ir` |
+| Insertion delay, SS / FF | at most 380 ps | clk_core 354.9 / 216.2 ps, clk_pix 239.2 / 148.2 ps, clk_ring 177.4 / 107.1 ps | own check `clock_tree` |
+| Skew outside the schedule, SS / FF | at most 60 ps | clk_core 18.5 / 20.0 ps, clk_pix 4.7 / 6.4 ps, clk_ring 3.9 / 4.1 ps | own check `clock_tree` |
+| Schedule offsets, SS / FF | within 15 ps | line buffers -65.7 / -37.4 ps, burst buffers -60.0 / -46.6 ps (targets -60 / -36 and -60 / -47) | own check `clock_tree` |
+| Hold buffers | under 7% of cell area | 1.84% (3,426 buffers) | own check `hold_buffer_area` |
+| Outline | release 1.2's | die 283.986 x 228.150 um, utilization 67.0% | own check `outline`, sign-off `frozen` |
+| Ports, pins, pin order, abstract | release 1.2's | unchanged; abstract byte-identical to release 1.2's | sign-off `frozen`, `rebuilt` |
+| Throughput at the grade's clocks | at least 2.85 | 3.00 | sign-off goal, `+test=workload` |
+| Scan shift, final netlist | every chain | 16 of 16 chains, 19,700 flops; 204 spare flops and 102 spare clock gates idle off the chains; the bad case fails | `make base-scan-shift`, `base-scan-shift-selftest` |
+| Equivalence, routed netlist to release 1.1's RTL | proved | equivalent, register by register to the grade's synthesis | `make base-equiv`, sign-off `equiv`, `rtl` |
+| Gate-level simulation, LVS, DRC | pass with the spares | gatesim 24 of 24, LVS 7 of 7, DRC clean | sign-off `gatesim`, `lvs`, `drc` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout, with the gate, own checks, scan shift, equivalence and spare report | `signoff_clean_clone_1.3` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks, lock and record compared | `release_1.3` |
+
 ## Status
 
 RTL freeze is declared at commit 881de6c, the last commit to change `rtl/`.
@@ -170,7 +229,7 @@ review or a failing test.
 Closed: the specification, the reference model, the RTL, the testbench, the
 constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
-hand-off views and the whole sign-off of releases 1.0, 1.1 and 1.2.
+hand-off views and the whole sign-off of releases 1.0, 1.1, 1.2 and 1.3.
 
 Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
 1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
@@ -189,8 +248,20 @@ mute patch are locked as well, except the bench top
 (`tb/orizaba_vmf_tb.sv`), which now takes each clock's period; without the
 new plusargs its runs are as before (run `bench_top_periods`).
 
-Releases 1.0, 1.1 and 1.2 have nothing open, and `signoff/pending` is
-empty. The grade's bench runs at its own clocks; what its configuration does
+Release 1.3 leaves releases 1.0, 1.1 and 1.2 as they are. It lives under
+`base1300/` (flow settings, spare insertion, recovery, spare report, make
+include, timing models) with its configuration in
+`signoff/orizaba_vmf_1300_base.toml`. The whole testbench is locked again,
+the bench top included. The scan trace now lets a spare flop or clock gate
+stay off the chains while every input is tied in its island, which changes
+nothing for the netlists without spares.
+
+Releases 1.0, 1.1, 1.2 and 1.3 have nothing open, and `signoff/pending` is
+empty. Release 1.3's known weaknesses are listed in the verification plan,
+section 9.2, and `runs/base_1300.rst`: no metal-only change has been tried on
+the base, the spares are not simulated, the 20 ps reserve in the flow rests on
+one measured difference from sign-off, and 138 registers of the frame control
+and the QoS arbiter keep less than the 45 ps a spare gate needs. The grade's bench runs at its own clocks; what its configuration does
 not run is listed in the verification plan, section 8.3. The
 known weaknesses (typical-only SRAM
 views, macro power from the specification, equivalence with `scan_en` held
@@ -216,6 +287,7 @@ changed netlist, in `runs/eco_mute.rst` section 7.
 | `views/` | committed abstract LEF and timing models (generated by `make views`) |
 | `eco/` | display mute ECO: patch, ECO scripts, make include, its design description and views |
 | `grade1300/` | 1.3 GHz grade: flow settings, make include, design description, path-class and leakage scripts, views |
+| `base1300/` | release 1.3, the grade's tape-out base: spare insertion, leakage recovery, spare report, flow settings, make include, timing models |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific make includes, synthesis script and versions |
@@ -240,10 +312,12 @@ model's tests, the function checks of the ECO's configuration, the mute run
 against release 1.0, the ECO through its incremental routing and final stage,
 the routed-layout gate, the proof that the ECO's netlist equals the patched
 RTL, the scan shift of the ECO's netlist and the ECO's early sign-off. CI
-runs the 1.3 GHz grade beside these in a second make (`make grade-ci`): the
-grade's bench at its clocks, its flow through detailed routing, the
+runs release 1.3 beside these in a second make (`make base-ci`), in place of
+release 1.2's own flow: the grade's bench at its clocks, the grade's flow with
+the spare islands and the leakage recovery through the final report, the
 routed-layout gate, the proof that its routed netlist equals release 1.1's
-RTL, and its early sign-off. Each own check, and the equivalence proof, is
+RTL, the scan shift with its bad case, the spare report with its bad case,
+and its early sign-off. Release 1.2's layout is built by `make signoff`. Each own check, and the equivalence proof, is
 also seen to fail on a bad input. `make model` runs the Murphi models of the read path
 (it needs the Debian package `rumur`).
 
@@ -251,7 +325,13 @@ Outside CI:
 
 | Command | Result |
 |---|---|
-| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`) and the 1.3 GHz grade (`make grade-signoff`), so that one run gives the three verdicts |
+| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`), the 1.3 GHz grade (`make grade-signoff`) and its tape-out base (`make base-signoff`), so that one run gives the four verdicts |
+| `make base-signoff` | release 1.3's layout, views, whole sign-off, routed-layout gate, own checks, scan shift and its bad case, equivalence, spare report and its bad case, and the leakage limit (part of `make signoff`) |
+| `make base-release` | release 1.3's layout and views, then its release run |
+| `make base-eco`, `base-recover`, `base-final`, `base-gds` | release 1.3's stages in `build/b1300`: the grade's flow with the islands, then the leakage recovery and the final report (`runs/base_1300.rst`) |
+| `make base-spare-report`, `base-spare-report-bad` | the islands, their contents, ties and reach, on the final layout and on a copy without island 001 |
+| `make base-leakage`, `base-slvt-slack`, `base-unit-slack` | leakage at TT, SS and FF beside release 1.2's with the 60 uW limit; slack through each SLVT cell; slack at the registers of the units that take register changes |
+| `make base-views`, `base-views-check`, `base-views-update` | release 1.3's views, their read-back, and the copy of its timing models into `base1300/views/` |
 | `make release` | layout and views, then the sign-off's release run of release 1.0, with nothing allowed open |
 | `make eco-release` | the ECO's layout and views, then the release run of release 1.1 |
 | `make eco-logic`, `eco-repair`, `eco-final`, `eco-gds` | the ECO's stages on release 1.0's final database (`runs/eco_mute.rst`) |
