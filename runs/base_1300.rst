@@ -264,8 +264,8 @@ is 184.1 mW against release 1.2's 184.3 mW, and the static drop 1.59% (VDD)
 and 1.57% (VSS) against 1.43% and 1.40% (integration notes, section 14.4).
 
 The base's routed-layout gate, own checks, scan shift with its bad case,
-routed equivalence and spare report with its bad case passed in the same
-run.
+routed equivalence, spare report with its bad case and leakage limit passed
+in the same run, which ended with exit 0 after 3 h 13 min.
 
 .. code-block:: text
 
@@ -279,6 +279,8 @@ run.
    equiv-final: PASS
    spare_report: PASS
    spare_report_bad: fails as expected (exit 1, 4 lines found)
+   base-leakage: PASS, release_1.3_TT.txt 36.5 uW within 60 uW
+   base-leakage: the limit fails release 1.2's figure as expected
 
 The release run of the base's configuration (``make base-release``, run
 ``release_1.3``) in the working tree at commit 5d1e049, on the same layout,
