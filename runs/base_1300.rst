@@ -265,7 +265,9 @@ and 1.57% (VSS) against 1.43% and 1.40% (integration notes, section 14.4).
 
 The base's routed-layout gate, own checks, scan shift with its bad case,
 routed equivalence, spare report with its bad case and leakage limit passed
-in the same run, which ended with exit 0 after 3 h 13 min.
+in the same run, which ended with exit 0 after 3 h 13 min. CI from a fresh
+clone of commit c59135b with an empty HOME passed in 24 min 35 s, with the
+base's branch done after 16 min (run ``ci_clean_clone_1.3b``).
 
 .. code-block:: text
 
@@ -307,5 +309,3 @@ in 24 minutes.
 * 70 frame-control and 68 QoS arbiter registers keep less than the 45 ps
   that a spare gate at the islands' reach needs (section 6).
 * The static drop rose on the same grid, and its cause was not broken down.
-* CI was timed at 30 min 42 s only with a whole ``make signoff`` running
-  beside it (run ``ci_clean_clone_1.3``).

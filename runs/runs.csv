@@ -67,3 +67,4 @@ base_leakage,2026-12-26,47397af,leakage,3,,,,,,,,"make base-leakage, default act
 base_checks,2026-12-26,47397af,own checks,3,,,,,,,,"make base-own-checks, base-scan-shift and base-equiv on the final layout: hold buffers 1.84% (3426), SLVT 0.70% (702 of 100115), outline unchanged, clk_core insertion 354.9/216.2 ps, skew 18.5/20.0 ps, offsets -65.7/-37.4 and -60.0/-46.6 ps; 16 chains and 19700 flops shift with 204 idle spare flops and 102 idle spare clock gates off the chains; routed netlist equivalent to release 1.1's RTL through the grade's synthesis"
 signoff_clean_clone_1.3,2026-12-26,47397af,sign-off,3,86354,15507.9,15.5,,9.3,,0,"make signoff BASE_SIGNOFF_FLAGS=--record from a fresh clone with an empty HOME, exit 0 after 3 h 13 min, with a CI run beside it for the first 31 min: SIGNOFF PASS orizaba_vmf (30 passed), orizaba_vmf_eco (31), orizaba_vmf_1300 (31), orizaba_vmf_1300_base (30); gate, own checks, scan shift and equivalence pass for all four, and for the base the scan and spare bad cases fail as expected, the spare report passes and the leakage limit passes (36.5 uW at TT) and fails release 1.2; power 184.1 mW, drop 1.59% VDD 1.57% VSS; layouts, netlists and views of all four bit-identical to the working tree's"
 release_1.3,2026-12-26,5d1e049,release,3,86354,15507.9,15.5,,9.3,,0,"make base-release in the working tree on the layout of signoff_clean_clone_1.3 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_base, 32 passed (lock, rebuilt, frozen, goals, record 17 of 17, faults, gatesim, equiv, rtl, drc, lvs, power 184.1 mW, ir 1.59%); 24 min"
+ci_clean_clone_1.3b,2026-12-26,c59135b,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 24 min 35 s (exit 0), with make ci beside make base-ci; the base's branch (bench at the grade's clocks, flow with the islands and recovery, gate, equivalence, scan shift and its bad case, spare report and its bad case, early sign-off) ended after 16 min; the last minutes of the clean-checkout make signoff ran beside its first 15 min"
