@@ -121,10 +121,12 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join((json.load(open("
 endif
 
 # Models of the kit cells that the RTL instantiates (clock gates) and of the macros.
+# SIM_NETLIST=1 runs a netlist in RTL_FILES with the cells' timing blocks off.
 SIM_CELL_MODELS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_MACRO_MODELS ?= tb/macros/fakeram7_64x256.sv tb/macros/fakeram_256x128.sv
 SIM_SEED         ?= 1
 SIM_PLUSARGS     ?=
+SIM_NETLIST      ?=
 SIM_DIR          ?= build/sim
 
 .PHONY: sim
@@ -134,7 +136,8 @@ sim:
 	@mkdir -p $(SIM_DIR)
 	status=0; \
 	$(POPPY) sim $(addprefix -I,$(RTL_INCLUDE_DIRS)) $(addprefix -v ,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS)) \
-	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_PLUSARGS) \
+	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	  $(if $(SIM_NETLIST),-nospecify --timescale 1ns/1ps) $(SIM_PLUSARGS) \
 	  > $(SIM_DIR)/sim.log 2>&1 || status=$$?; \
 	tail -n 5 $(SIM_DIR)/sim.log; exit $$status
 
