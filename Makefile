@@ -53,6 +53,7 @@ include flow/checks/scan.mk
 include eco/eco.mk
 include grade1300/grade.mk
 include base1300/base.mk
+include metal1300/metal.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
