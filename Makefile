@@ -136,11 +136,12 @@ skew-schedule-table:
 # ----------------------------------------------------------------------------
 
 # Release 1.0 first, then the display mute ECO on its layout, then the
-# 1.3 GHz grade and its tape-out base. Each configuration's verdict comes
+# 1.3 GHz grade, its tape-out base and the metal-only change on that base. Each configuration's verdict comes
 # first, and the own checks, the routed-layout gate, the scan shift and the
 # routed equivalence run even when it fails.
 .PHONY: signoff release
-signoff: gds views eco-gds eco-views eco-synth grade-gds grade-views grade-synth base-gds base-views
+signoff: gds views eco-gds eco-views eco-synth grade-gds grade-views grade-synth base-gds base-views \
+    metal-gds metal-views metal-synth
 	status=0; \
 	  signoff run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
 	  $(MAKE) --no-print-directory route-gate || status=1; \
@@ -150,6 +151,7 @@ signoff: gds views eco-gds eco-views eco-synth grade-gds grade-views grade-synth
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory grade-signoff || status=1; \
 	  $(MAKE) --no-print-directory base-signoff || status=1; \
+	  $(MAKE) --no-print-directory metal-signoff || status=1; \
 	  exit $$status
 
 # The release bars: nothing may be open

@@ -479,7 +479,7 @@ def check_area(spares, standard):
     return "area", problems, detail, share
 
 
-def check_ties(design, masters, spares):
+def check_ties(design, masters, spares, used=()):
     nets = design["nets"]
     components = design["components"]
     net_of = {}
@@ -527,6 +527,15 @@ def check_ties(design, masters, spares):
                     misnamed.append("%s of %s" % (net, name))
             continue
 
+        # a spare that a metal change names is wired in, so it is only
+        # required to be so
+        if name in used:
+            wired = [pin for pin, pin_direction in pins.items()
+                     if pin_direction == "OUTPUT" and net_of.get((name, pin)) is not None]
+            if not wired:
+                problems.append("%s is named in use but its output is open" % name)
+            continue
+
         # inputs tied, outputs open
         for pin, pin_direction in sorted(pins.items()):
             net = net_of.get((name, pin))
@@ -552,6 +561,15 @@ def check_ties(design, masters, spares):
     if misnamed:
         notes.append("%d tie nets are not named spare_NNN_tieK, the first is %s" % (len(misnamed), misnamed[0]))
     return "ties", problems, detail, notes
+
+
+def read_used(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()[1:]
+    used = {line.split()[0] for line in lines if line.strip()}
+    if not used:
+        raise InputError("%s names no spare" % path)
+    return used
 
 
 def check_plan(plan, islands):
@@ -603,12 +621,19 @@ def build_report(arguments):
     spares, strays, standard = sort_cells(design, masters)
     islands = islands_of(spares)
 
+    used = read_used(arguments.used) if arguments.used else set()
+    unknown = sorted(used - set(spares))
+    if unknown:
+        raise InputError("%s names %s, which is not a spare" % (arguments.used, unknown[0]))
+    free = {name: spare for name, spare in spares.items() if name not in used}
+
+    # the reach is that of the spares still free
     results = [check_contents(islands, spares, strays)]
-    reach_rows = reach(standard, spares)
-    results.append(check_distance(reach_rows, standard, spares))
+    reach_rows = reach(standard, free)
+    results.append(check_distance(reach_rows, standard, free))
     name, problems, detail, share = check_area(spares, standard)
     results.append((name, problems, detail))
-    name, problems, detail, notes = check_ties(design, masters, spares)
+    name, problems, detail, notes = check_ties(design, masters, spares, used)
     results.append((name, problems, detail))
     if plan is not None:
         results.append(check_plan(plan, islands))
@@ -619,6 +644,20 @@ def build_report(arguments):
     if plan is not None:
         header.append("from_plan")
     report += table(header, island_rows(islands, plan))
+
+    # spares in use
+    if used:
+        report += ["", "Spares in use, and those left in their islands"]
+        rows = [[name, spares[name]["island"], spares[name]["type"], spares[name]["master"]] for name in sorted(used)]
+        report += table(["spare", "island", "type", "master"], rows)
+        report += [""]
+        left = islands_of(free)
+        rows = []
+        for number in sorted({spares[name]["island"] for name in used}):
+            counts = left[number]["counts"] if number in left else Counter()
+            rows.append([number] + ["%d/%d" % (counts[kind], islands[number]["counts"][kind]) for kind in TYPES])
+        report += table(["island"] + TYPES, rows)
+        report.append("Every other island keeps all of its spares.")
 
     # reach
     report += ["", "Reach of each spare type from the standard cells (um)"]
@@ -668,6 +707,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan")
+    parser.add_argument("--used", help="spares that a metal change wires in, one a line after a header")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 

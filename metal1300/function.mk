@@ -9,8 +9,10 @@
 # Sign-off function checks
 # ------------------------------------------------------------------------------
 
+METAL_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
 metal-function: $(METAL_SRC)/patched
-	signoff run $(METAL_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(METAL_DIR)/signoff_function
+	signoff run $(METAL_CONFIG) -j 4 --only $(METAL_FUNCTION_CHECKS) --out $(METAL_DIR)/signoff_function
 
 # ------------------------------------------------------------------------------
 # ARQOS test against release 1.3

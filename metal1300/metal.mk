@@ -132,7 +132,7 @@ $(METAL_FLOW)/gds.done: $(METAL_FLOW)/final.done
 # ------------------------------------------------------------------------------
 
 .PHONY: metal-equiv metal-early metal-scan-shift metal-own-checks metal-route-gate metal-route-report \
-        metal-route-report-bad metal-spare-paths metal-spare-report
+        metal-route-report-bad metal-spare-paths metal-spare-report metal-spare-report-bad metal-group-slack
 
 METAL_CHECK_MAKE = $(METAL_MAKE) -o $(FLOW_WORK)/final.done -o $(FLOW_WORK)/gds.done FUNC_SDC=$(GRADE_SDC)
 METAL_TOUCHED    := $(METAL_RESULTS)/5_1_metal_touched.txt
@@ -198,9 +198,39 @@ metal-spare-paths: metal-final
 	  echo "$$mode $$corner ($$(basename $$spef))"; cat $$report; \
 	done
 
+# Worst slack of each path group before and after the change, setup at SS
+# and hold at FF in both modes, in each release's own sign-off extraction
+METAL_GROUP_LAYOUTS := release_1.3:$(BASE_DEF):$(BASE_DIR)/signoff_full/parasitics \
+    release_1.4:$(METAL_DEF):$(METAL_DIR)/signoff_full/parasitics
+
+metal-group-slack: metal-final
+	@mkdir -p $(METAL_DIR)/checks/groups
+	@for layout in $(METAL_GROUP_LAYOUTS); do for setting in func:slow:SS func:fast:FF scan:slow:SS scan:fast:FF; do \
+	  IFS=: read -r name def parasitics <<< "$$layout"; IFS=: read -r mode corner extraction <<< "$$setting"; \
+	  if [ $$mode = func ]; then sdc=$(GRADE_SDC); else sdc=$(FLOW_SCAN_SDC); fi; \
+	  if [ $$corner = slow ]; then libs="$(CHECK_LIBS_slow)"; else libs="$(CHECK_LIBS_fast)"; fi; \
+	  report=$(abspath $(METAL_DIR))/checks/groups/$${name}_$${mode}_$$corner.txt; rm -f $$report; \
+	  test -f $$parasitics/$$extraction.spef || { echo "metal-group-slack: no $$parasitics/$$extraction.spef"; exit 1; }; \
+	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$$def CHECK_SPEF=$$parasitics/$$extraction.spef CHECK_CORNER=$$corner \
+	  CHECK_LIBS="$$libs" CHECK_SDC=$$sdc GROUP_SLACK_REPORT=$$report \
+	    $(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) metal1300/group_slack.tcl \
+	    > $(METAL_DIR)/checks/groups/$${name}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(METAL_DIR)/checks/groups/$${name}_$${mode}_$$corner.log; exit 1; }; \
+	  test -s $$report || { echo "metal-group-slack: no report for $$name $$mode $$corner"; exit 1; }; \
+	  sed "s/^/$$name $$mode /" $$report; \
+	done; done
+
 # Islands, their contents and ties after the change, as for the base
 metal-spare-report: metal-final
-	$(SPARE_REPORT) --def $(METAL_DEF) --report $(METAL_DIR)/spare_report.txt
+	$(SPARE_REPORT) --def $(METAL_DEF) --used $(METAL_SPARES) --report $(METAL_DIR)/spare_report.txt
+
+# The same layout with the spare that drives the register left off the list
+# must fail.
+metal-spare-report-bad: metal-final
+	@mkdir -p $(METAL_DIR)/spare_bad
+	grep -v '^spare_052_buf0 ' $(METAL_SPARES) > $(METAL_DIR)/spare_bad/used.txt
+	flow/checks/expect_failure.sh tests/cases/metal/spare_report_bad.txt $(METAL_DIR)/spare_bad/report.log -- \
+	  $(SPARE_REPORT) --def $(METAL_DEF) --used $(METAL_DIR)/spare_bad/used.txt --report $(METAL_DIR)/spare_bad/report.txt
 
 # ------------------------------------------------------------------------------
 # Views
@@ -248,6 +278,7 @@ metal-signoff: metal-gds metal-views metal-synth
 	  $(MAKE) --no-print-directory metal-route-report || status=1; \
 	  $(MAKE) --no-print-directory metal-route-report-bad || status=1; \
 	  $(MAKE) --no-print-directory metal-spare-report || status=1; \
+	  $(MAKE) --no-print-directory metal-spare-report-bad || status=1; \
 	  $(MAKE) --no-print-directory metal-spare-paths METAL_PATHS_SPEF_DIR=$(METAL_DIR)/signoff_full/parasitics || status=1; \
 	  $(MAKE) --no-print-directory metal-test-gates || status=1; \
 	  $(MAKE) --no-print-directory metal-test-gates-release || status=1; \
@@ -255,5 +286,39 @@ metal-signoff: metal-gds metal-views metal-synth
 
 metal-release: metal-gds metal-views metal-synth
 	signoff run $(METAL_CONFIG) --release --out $(METAL_DIR)/signoff_release
+
+# The change on release 1.3's flow, with its function, gates, equivalence,
+# route and spare reports and early sign-off. CI runs it after make base-ci.
+metal-ci:
+	$(MAKE) --no-print-directory metal-model-test
+	$(MAKE) --no-print-directory metal-function METAL_FUNCTION_CHECKS=lock,design,bench
+	$(MAKE) --no-print-directory metal-test-on-release
+	$(MAKE) --no-print-directory metal-final
+	$(MAKE) --no-print-directory metal-route-gate
+	$(MAKE) --no-print-directory metal-route-report
+	$(MAKE) --no-print-directory metal-route-report-bad
+	$(MAKE) --no-print-directory metal-spare-report
+	$(MAKE) --no-print-directory metal-spare-report-bad
+	$(MAKE) --no-print-directory metal-equiv
+	$(MAKE) --no-print-directory metal-scan-shift
+	$(MAKE) --no-print-directory metal-test-gates
+	$(MAKE) --no-print-directory metal-test-gates-release
+	$(MAKE) --no-print-directory metal-early
+
+# openroad draws the routed change, with the spares in use and the rerouted
+# nets marked, and a zoom on each island in use
+metal-picture: metal-final
+	rm -f $(METAL_DIR)/routed_zoom_*.png
+	DEF=$(abspath $(METAL_DEF)) IMAGE=$(abspath $(METAL_DIR))/routed_full.png \
+	  IMAGE_ZOOM=$(abspath $(METAL_DIR))/routed_zoom METAL_SPARES=$(abspath $(METAL_SPARES)) \
+	  METAL_TOUCHED=$(abspath $(METAL_TOUCHED)) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_GUI) -exit -no_init -gui metal1300/metal_picture.tcl > $(METAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 5 $(METAL_DIR)/picture.log; exit 1; }
+	@grep '^metal_picture:' $(METAL_DIR)/picture.log
+	convert $(METAL_DIR)/routed_full.png -resize 800x -colors 64 runs/metal_routed.png
+	rm -f runs/metal_zoom_*.png
+	for zoom in $(METAL_DIR)/routed_zoom_*.png; do \
+	  convert $$zoom -resize 600x -colors 64 runs/metal_zoom_$${zoom#*routed_zoom_}; \
+	done
 
 -include metal1300/function.mk

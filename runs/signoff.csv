@@ -44,6 +44,21 @@ orizaba_vmf_1300_base,setup_slack_ns,0.015468
 orizaba_vmf_1300_base,synth_cells,86354
 orizaba_vmf_1300_base,timed_endpoints,85324
 orizaba_vmf_1300_base,wire_length_um,782752
+orizaba_vmf_1300_metal,bench_cycles,237659
+orizaba_vmf_1300_metal,bench_pixels_per_cycle,3
+orizaba_vmf_1300_metal,cell_area_um2,15507.9
+orizaba_vmf_1300_metal,core_area_um2,62597.6
+orizaba_vmf_1300_metal,die_area_um2,64791.4
+orizaba_vmf_1300_metal,excepted_endpoints,4801
+orizaba_vmf_1300_metal,exceptions,23
+orizaba_vmf_1300_metal,hold_slack_ns,0.0093
+orizaba_vmf_1300_metal,max_delays_ns,8.0675
+orizaba_vmf_1300_metal,period_ns,0.769
+orizaba_vmf_1300_metal,power_mw,184.114
+orizaba_vmf_1300_metal,setup_slack_ns,0.015465
+orizaba_vmf_1300_metal,synth_cells,86733
+orizaba_vmf_1300_metal,timed_endpoints,85324
+orizaba_vmf_1300_metal,wire_length_um,782984
 orizaba_vmf_eco,bench_cycles,214759
 orizaba_vmf_eco,bench_pixels_per_cycle,3
 orizaba_vmf_eco,cell_area_um2,14911.9
