@@ -59,6 +59,9 @@ The constant AR fields hold their values in reset as well as after it.
 The ports, pin positions and budgets are those of release 1.0. Release 1.1
 adds the display mute of engineering change order 1 (specification sections
 1.2 and 7.4) as a functional ECO and changes none of them.
+Release 1.4, a metal-only change of the 1.3 GHz grade's tape-out base,
+changes the values that ``m_axi_arqos`` carries (section 2.1) and changes no
+port, pin or budget.
 
 2. AXI4 Read Manager
 ====================
@@ -71,6 +74,23 @@ The block issues only reads, as 16-beat INCR bursts of 32-byte beats on
 port (0 to 5), and each ID has at most four bursts outstanding. ``m_axi_arvalid``
 stays high with the address fields stable until ``m_axi_arready`` is sampled
 high. A port's bursts are issued in address order, line by line.
+
+``ARQOS`` gives the fabric the urgency of the request, as below
+(specification section 15.1). A port is urgent while its burst buffer holds
+fewer than ``QOS_URGENT`` stored and reserved beats (specification section
+3.4). The fabric should serve the higher value first. The value is 0 after a
+core reset and changes only with a new request.
+
+======================================  ============  ================
+Request                                 Release 1.4   Releases 1.0-1.3
+======================================  ============  ================
+Urgent, ``ARID`` 0 or 1 (main video)    1100          1000
+Urgent, ``ARID`` 2 to 5                 1000          1000
+Not urgent                              0000          0000
+======================================  ============  ================
+
+Bits 1:0 are always 0. Software reads ``REVISION`` (0x0F), which returns 1
+in release 1.4 and 0 before, to learn which encoding the block uses.
 
 2.2 Read data
 -------------

@@ -217,7 +217,11 @@ frame, starting at the frame start.
 
 Every burst is 16 beats of 32 bytes (512 bytes): ``ARLEN`` = 15,
 ``ARSIZE`` = 5, ``ARBURST`` = INCR, ``ARCACHE`` = 0011, ``ARPROT`` = 010.
-``ARQOS`` is 1000 when the granted port was urgent and 0000 otherwise.
+``ARQOS`` is 0000 when the granted port was not urgent. From release 1.4 an
+urgent request of port 0 or 1 (main luma, main chroma) carries 1100 and one
+of ports 2 to 5 carries 1000, so that the fabric serves main video first
+when several planes are urgent (section 15.1). Releases 1.0 to 1.3 give
+1000 for every urgent request.
 
 Plane bases and strides are held in units of 512 bytes, so every burst starts
 on a 512-byte boundary and never crosses a 4 KB boundary. For a plane of width
@@ -684,6 +688,7 @@ Address  Name                Bits    Default    Meaning
 0x0C     BORDER_Y            9:0     64         border luma
 0x0D     BORDER_CB           9:0     512        border Cb
 0x0E     BORDER_CR           9:0     512        border Cr
+0x0F     REVISION            3:0     1          metal revision, read-only (release 1.4, section 15.1)
 0x10     MAIN_LUMA_LO        15:0    0          main luma base, address bits 24:9
 0x11     MAIN_LUMA_HI        14:0    0          main luma base, address bits 39:25
 0x12     MAIN_CHROMA_LO      15:0    0          main chroma base, address bits 24:9
@@ -739,6 +744,11 @@ counter read low then high is consistent.
 
 ``CTRL.MUTE`` (bit 6) is added in release 1.1 by engineering change order 1
 (section 7.4). Every write of ``CTRL`` writes it together with bits 5:0.
+
+``REVISION`` (0x0F) is added in release 1.4 by engineering change order 2
+(section 15.1). It reads the metal revision, 1, in bits 3:0 and 0 in bits
+15:4, and a write leaves it unchanged. In releases 1.0 to 1.3 the address is
+unassigned and reads 0, so software tells the ARQOS encoding from it.
 
 9. Performance Counters
 =======================
@@ -1739,3 +1749,172 @@ generator's 886 D inputs with 45 ps or more at SS. Of the frame control's
 10 to 25 ps, because the SLVT to LVT pass works to the 20 ps reserve on
 every path. Before the recovery every one of them had 45 ps or more
 (``make base-unit-slack``).
+
+15. Metal-only Change on the Tape-out Base (Release 1.4)
+========================================================
+
+Release 1.4 is release 1.3 changed in its metal and via layers alone, by
+engineering change order 2. It gives main video the higher read priority in
+the memory fabric and adds a register that tells software which encoding the
+block uses. Every cell keeps its place and master, fill included, and the
+clock tree, the outline, the pins and the timing budgets of the ports are
+release 1.3's. The RTL is release 1.1's with the display mute patch and
+``metal1300/arqos.patch``, and the layout settings are in ``metal1300/``.
+
+15.1 Function
+-------------
+
+``ARQOS`` is set by the port of the request and its urgency (section 3.4), as
+given below. It is 0 after a core reset, is loaded with each request and
+leaves a clk_core register, like the other AR fields.
+
+==========================================  ===============  ==================
+Request                                     Release 1.4      Releases 1.0-1.3
+==========================================  ===============  ==================
+Urgent, port 0 or 1 (main luma, chroma)     1100             1000
+Urgent, port 2 to 5                         1000             1000
+Not urgent                                  0000             0000
+==========================================  ===============  ==================
+
+Bit 2 is therefore set exactly when bit 3 is set and ``ARID`` is 0 or 1.
+``REVISION`` (0x0F) reads the metal revision in bits 3:0, 1 in release 1.4,
+and 0 in bits 15:4. A write to it is accepted on the ring and changes nothing.
+
+15.2 Spare cells
+----------------
+
+Synthesis kept ``ARQOS[2]`` as a register that holds 0: its D input is an
+AND2 of its own value and the hold term (no pop, or the core in reset), so
+the change needs no spare flop and adds no clock sink or chain flop. The new
+next value is
+
+    next = hold ? ARQOS[2] : (reset_n & urgent & (id < 2) of the head entry)
+
+where the head entry is selected by the queue's head pointer from the two
+entries' QN outputs. The register sits by its port on the west edge, 70 um
+north of the AR queue. Only the hold term is late (it follows
+``m_axi_arready``), so the whole next value is made in island 052 beside the
+queue and a spare BUFx6f drives it to the register's D pin. The hold term is
+taken from the AND2x4 that makes it beside the queue, not from the 70 um net
+that carries it north, to keep that net's wire and load as they are. The
+AND2 that held the register at 0 is left with its output open.
+
+``REVISION`` is one more term of bit 0 of the ring node's read mux, in
+clk_ring. Address 0x0F is the AND of two decodes that the register read
+already holds (address bits 7:3 equal 1, and bits 2:0 equal 7, the latter
+inverted), and an AO22 ORs it into the read value ahead of the AO221 that
+selects it for ``ring_out_data[0]``.
+
+Each spare was taken from the island nearest to the logic that it joins. The
+table below lists them with their inputs (run ``metal_logic``).
+
+===============  ========  ============================================  =========
+Spare            Master    Function                                      Reach um
+===============  ========  ============================================  =========
+spare_052_nand0  NAND2x1   entry 1: id bit 2 or bit 1 (QN inputs)        3.5
+spare_052_nor0   NOR2x1    entry 1: urgent and id below 2                1.9
+spare_052_nand1  NAND2x1   entry 0: id bit 2 or bit 1 (QN inputs)        2.4
+spare_052_nor1   NOR2x1    entry 0: urgent and id below 2                3.6
+spare_052_mux0   AO22x1    head entry, by the head pointer and its QN    5.9
+spare_052_inv1   INVx2     reset_n from the inverted reset beside it     4.7
+spare_052_nand2  NAND2x1   not (reset_n and head entry)                  1.9
+spare_052_inv0   INVx2     hold term inverted                            2.6
+spare_052_oai0   OAI22x1   next value: hold selects ARQOS[2] (QN)        53.9
+spare_052_buf0   BUFx6f    drives the next value 70 um to the register   81.0
+spare_041_inv0   INVx2     address bits 2:0 equal 7                      10.6
+spare_041_mux0   AO22x1    read value bit 0 or address 0x0F              13.8
+===============  ========  ============================================  =========
+
+The reach is the Manhattan distance from the spare to the nearest other cell
+on each of its nets, the worst of its nets. The OAI22 takes ``ARQOS[2]``'s QN
+from the register 54 um away, and the buffer's load is that register. All
+other spares lie within 14 um of the logic they join.
+
+15.3 Routing
+------------
+
+The change touches 35 nets, which are routed again whole: 15 nets of the base
+that gain or lose a pin, 12 new nets and 8 tie nets that lose a spare input.
+Every other wire is held. For the routing session each other routed net is
+made special, with its shapes copied as special wires, and its own wire is
+detached and attached again afterwards, because the router otherwise moves
+the neighbours of the nets that it routes. The touched nets are routed on M2
+to M5.
+
+Each metal and via layer is a mask. The change alters five metal layers (M1
+to M5, M1 by the via landings on the cells' pins) and four via layers (V1
+to V4), nine masks. M6 and above and V5 and above are release 1.3's.
+
+15.4 Timing
+-----------
+
+Setup is judged at SS and hold at FF in sign-off's extraction. The paths
+through the spares are given below, worst of each spare, in mode func (run
+``metal_signoff``). In mode scan the same registers shift through their SI
+pins, and the paths through the spares meet setup by more than 7 ns and hold
+by 56.3 ps.
+
+====================================================  =========  =========
+Path                                                  Setup SS   Hold FF
+====================================================  =========  =========
+``m_axi_arready`` to ``ARQOS[2]`` (spare_052_inv0,       +33.1 ps   +56.8 ps
+oai0, buf0)
+Head pointer and queue entries to ``ARQOS[2]``        +411.4 ps  +78.9 ps
+Synchronized core reset to ``ARQOS[2]``               +272.2 ps  +151.9 ps
+Ring address to ``ring_out_data[0]`` (clk_ring)       +3839.7 ps +126.2 ps
+====================================================  =========  =========
+
+The flow's extraction read the ``m_axi_arready`` path at +26.6 ps. The worst
+slack of each path group is release 1.3's in both modes, as given below, so
+the setup reserve left for later changes is that of release 1.3, +15.5 ps at
+SS on the burst-buffer write paths.
+
+===================  ===============  ===============  ===============  ===============
+Path group (func)    Setup SS, 1.3    Setup SS, 1.4    Hold FF, 1.3     Hold FF, 1.4
+===================  ===============  ===============  ===============  ===============
+clk_core             +15.5 ps         +15.5 ps         +10.0 ps         +10.0 ps
+clk_pix              +270.4 ps        +270.4 ps        +13.0 ps         +13.0 ps
+clk_ring             +1823.6 ps       +1823.6 ps       +10.7 ps         +10.7 ps
+gated clock          +51.6 ps         +51.6 ps         +10.0 ps         +10.0 ps
+===================  ===============  ===============  ===============  ===============
+
+In mode scan the worst setup at SS moved from +7382.7 to +7377.7 ps (scan
+clock) and every hold figure stayed. The change's own paths in sign-off's
+extraction gave +33.1 ps, more than the 6.2 ps by which the flow had been
+seen optimistic on long loaded wires (section 14.5).
+
+15.5 Targets
+------------
+
+Release 1.4 must meet release 1.3's boundary and the targets below.
+
+==============================================  ==============================
+Target                                          Limit
+==============================================  ==============================
+Cells added, removed, moved or resized          0
+Base layers, clock tree, pins, outline          release 1.3's
+Nets rerouted                                   100 at most
+Setup slack at SS, both modes                   0 ps
+Hold slack at FF, both modes                    +5 ps
+Port budgets                                    release 1.3's
+Throughput at the grade's clocks                2.85 pixels per cycle
+==============================================  ==============================
+
+15.6 Measured
+-------------
+
+The change's figures are given below (runs ``metal_logic``, ``metal_route`` and
+``metal_signoff``).
+
+==============================================  ==============================
+Figure                                          Release 1.4
+==============================================  ==============================
+Spares in use                                   12, in islands 052 and 041
+Cells added, removed, moved, resized            0, 0, 0, 0
+Frozen classes, sign-off                        0 changes in each
+Nets rerouted                                   35
+Masks changed                                   9 (M1 to M5, V1 to V4)
+Worst setup slack at SS, flow / sign-off        +20.0 / +15.5 ps
+Hold slack at FF, sign-off                      +9.3 ps
+Throughput at the grade's clocks                3.00 pixels per cycle
+==============================================  ==============================

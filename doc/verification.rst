@@ -997,3 +997,90 @@ its swap would leave. These are reports with no limit of their own.
   four units that had less slack before recovery, or whose SLVT cells went to
   LVT, keep less.
 * The weaknesses of section 8.3 stand.
+
+10. Metal-only Change of the Tape-out Base
+==========================================
+
+Release 1.4 changes release 1.3 in its metal and via layers (specification
+section 15). Its RTL, testbench and reference model are release 1.1's with
+the display mute patch and ``metal1300/arqos.patch``, and its sign-off
+configuration (``signoff/orizaba_vmf_1300_metal.toml``) runs the patched
+testbench at the grade's clocks on the patched RTL and on the change's
+synthesized and routed netlists.
+
+10.1 Tests of the Change
+------------------------
+
+The testbench's AXI memory model checks ``ARQOS`` at every AR handshake of
+every test: it must be 0000, 1000 or 1100, bit 2 must be set exactly when
+bit 3 is set and ``ARID`` is 0 or 1, an urgent first burst of a frame must
+carry 1100 for ``ARID`` 0 and 1 and 1000 for the others, and ``ARQOS`` must be
+0 in a core reset and change only with a new request. The register table of
+the bench and of the reference model holds 0x0F as read-only 1.
+
+The test ``qos_plane`` runs with no port urgent, reads ``REVISION`` (1),
+writes FFFF and then 0 to it and reads it back unchanged each time, and
+checks that ``BORDER_CR`` and ``MAIN_LUMA_LO`` keep their values. It then
+runs with every port urgent, resets the core while ``ARQOS`` holds an urgent
+code, and returns to no port urgent. At its end it fails unless every ``ARID``
+has shown its urgent code (1100 for 0 and 1, 1000 for 2 to 5) and 0000 has
+been seen. The design description allows twelve runs, so the test shares the
+run ``+test=registers,qos_plane`` with the register test.
+
+=================================  ==========================================  ===============================
+Target                             Runs                                        Result
+=================================  ==========================================  ===============================
+``metal-test-on-release``          the run on release 1.3's RTL, then on the   release 1.3 fails on REVISION
+                                   patched RTL                                 (reads 0000) and on ARQOS 1000
+                                                                               with ARID 0; 1.4 passes
+``metal-test-gates-release``       ``qos_plane`` on release 1.3's routed       fails on the same two checks
+                                   netlist, from X
+``metal-test-gates``               ``qos_plane`` on the change's routed        passes
+                                   netlist, from X
+Sign-off ``bench``, ``gatesim``    all twelve runs on the patched RTL and on   pass
+                                   the synthesized and routed netlists
+Sign-off ``mutants``               mutants of the patched RTL                  29 of 30 and 20 of 20 caught
+Sign-off ``coverage``              lines and branches of the patched RTL       100% and 100%
+=================================  ==========================================  ===============================
+
+No mutant that sign-off drew fell on the changed lines. Eighteen mutants of
+the change written by hand (bit 2 without the ``ARID`` term or without the
+urgency, ``ARID`` below 3, 0 or 1 alone, bit 3 stuck at 0, bit 0 set, the
+release 1.3 rule, the tail entry instead of the head, no reset, a load on
+every cycle, and five faults of ``REVISION``'s read and write) were run once
+and each failed the run (run ``metal_hand_mutants``). They are not part of
+make.
+
+10.2 Checks of the Layout
+-------------------------
+
+Each check below runs in ``make metal-signoff``, and the two reports are seen
+to fail on a bad input in the same run.
+
+=========================  ================================================  ==============================================
+Check                      Passes when                                       Bad input that must fail it
+=========================  ================================================  ==============================================
+``metal-route-report``     no net outside the change's list has a wire       the list with its first net left off
+                           other than release 1.3's, and at most 100 nets    (``metal-route-report-bad``)
+                           are rerouted; it lists the metal and via layers
+                           that the rerouted nets use before and after
+``metal-spare-report``     every spare outside the change's list is tied     the list without ``spare_052_buf0``
+                           in its island with its output open, each type     (``metal-spare-report-bad``)
+                           is within 30 um of every cell among the free
+                           spares, and the islands are release 1.3's
+``metal-scan-shift``       16 chains trace and shift through the routed      the base's bad cases (``base-scan-shift-selftest``)
+                           netlist
+``metal-equiv``            the routed netlist equals the patched RTL         none in this run; the same check fails on its
+                           through its synthesis                             bad input in ``make ci``
+Sign-off ``frozen``        ports, pins, pin order, outline, base layers      none of its own
+                           and clock tree are release 1.3's
+Sign-off ``goals``         no cell added, removed, moved or resized, at      none of its own
+                           most 100 nets rerouted, setup at SS at least 0,
+                           hold at FF at least +5 ps
+=========================  ================================================  ==============================================
+
+``make metal-spare-paths`` reports the worst setup at SS and hold at FF
+through each spare in use, in both modes, in sign-off's extraction within
+``make metal-signoff``. ``make metal-group-slack`` reports the worst slack of
+each path group of release 1.3 and release 1.4, each in its own sign-off's
+extraction. Both are reports with no limit of their own.
