@@ -1864,6 +1864,14 @@ Synchronized core reset to ``ARQOS[2]``               +272.2 ps  +151.9 ps
 Ring address to ``ring_out_data[0]`` (clk_ring)       +3839.7 ps +126.2 ps
 ====================================================  =========  =========
 
+The OAI22 takes ``ARQOS[2]``'s QN over 54 um, so that QN now drives a longer
+wire. The output path to ``m_axi_arqos[2]``, against its 380 ps budget, fell
+from +175.0 to +79.5 ps at SS, and the register's D path from +42.1 to
++33.1 ps, both in each release's sign-off extraction (run ``metal_checks``).
+The other AR outputs and registers are unchanged to 0.3 ps. A spare buffer of
+island 082, beside the register, could take that load off the QN in a later
+revision.
+
 The flow's extraction read the ``m_axi_arready`` path at +26.6 ps. The worst
 slack of each path group is release 1.3's in both modes, as given below, so
 the setup reserve left for later changes is that of release 1.3, +15.5 ps at

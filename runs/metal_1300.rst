@@ -128,6 +128,18 @@ metal-spare-paths``, func mode (scan mode gives more than 7 ns of setup and
    spare_052_nor0     fast   hold        78.9  queue[35]/QN -> m_axi_arqos[2]/D
    spare_041_mux0     fast   hold       126.2  serve_address[0]/QN -> ring_out_data[0]/D
 
+The change loads ``ARQOS[2]``'s QN with the 54 um wire to the OAI22. In each
+release's sign-off extraction at SS:
+
+=======================================  ============  ============
+Path                                     Release 1.3   Release 1.4
+=======================================  ============  ============
+``ARQOS[2]`` to port ``m_axi_arqos[2]``  +175.0 ps     +79.5 ps
+``ARQOS[3]`` to port ``m_axi_arqos[3]``  +153.1 ps     +152.8 ps
+D of ``ARQOS[2]``                        +42.1 ps      +33.1 ps
+D of ``ARQOS[3]``                        +26.9 ps      +27.1 ps
+=======================================  ============  ============
+
 The worst slack of each path group is release 1.3's in both releases' own
 extraction (``make metal-group-slack``): clk_core +15.5 ps setup and
 +10.0 ps hold, clk_pix +270.4 and +13.0 ps, clk_ring +1823.6 and +10.7 ps.
