@@ -70,6 +70,23 @@ run on that layout, with the locked files compared and nothing pending, ended
 
 ![Release 1.3 with its spare islands marked](runs/base_routed.png)
 
+Release 1.4 is a metal-only change of release 1.3 by engineering change
+order 2: an urgent request of main video (ports 0 and 1) carries `ARQOS`
+1100, so that the fabric serves it first, and a read-only `REVISION`
+register at 0x0F reads 1 (specification section 15, integration notes
+section 15). Twelve spare cells of islands 052 and 041 are wired in and 35
+nets rerouted on metal and via layers M1 to M5 and V1 to V4. Every cell,
+fill cell and clock-tree cell, the pins and the outline are release 1.3's,
+which sign-off's `frozen` check confirms with 0 changes in each class. It is
+the grade that chip integration takes. Its configuration passed sign-off on
+the working tree (`SIGNOFF PASS orizaba_vmf_1300_metal: 31 passed`, run
+`metal_signoff`, `runs/metal_1300.rst`). The five-configuration `make
+signoff` from a clean checkout and the release run of release 1.4 follow in
+the status below. Its abstract is release 1.2's, its timing models are kept
+in `metal1300/views/`, and `make metal-views` builds the rest.
+
+![Release 1.4 with its spares in use and rerouted nets marked](runs/metal_routed.png)
+
 ## Targets and results
 
 The table compares the specification's targets with the measured figures.
@@ -218,6 +235,34 @@ The tables of releases 1.0, 1.1 and 1.2 above are unchanged.
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout, with the gate, own checks, scan shift, equivalence and spare report | `signoff_clean_clone_1.3` |
 | Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks, lock and record compared | `release_1.3` |
 
+### Metal-only change of the tape-out base (release 1.4)
+
+The change's targets on its own layout are given below, from the sign-off of
+the working tree at commit ac804c6 (run `metal_signoff`, recorded in
+`runs/signoff.csv`) and the runs `metal_logic`, `metal_route`,
+`metal_function` and `metal_checks` on the same layout
+(`runs/metal_1300.rst`). The tables of releases 1.0 to 1.3 above are
+unchanged.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| ARQOS by plane | 1100 urgent ports 0-1, 1000 urgent ports 2-5, 0000 otherwise, at every AR handshake | passes on the patched RTL and on the routed netlist; fails on release 1.3's RTL and netlist | `+test=registers,qos_plane`, `make metal-test-on-release`, `metal-test-gates`, `metal-test-gates-release` |
+| REVISION | 0x0F reads 1, writes ignored | passes as above; release 1.3 reads 0000 | same |
+| Existing runs, mutants, coverage | pass on the patched RTL | 12 of 12 runs, mutants 29 of 30 and 20 of 20, lines and branches 100% | `metal_function`, sign-off |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | sign-off goals |
+| Base layers, clock tree, pins, pin order, outline | release 1.3's | 0 changes in each | sign-off `frozen` |
+| Spares | from the islands, near their logic | 12 of islands 052 and 041, within 14 um of their logic but for the buffer and OAI22 of the 70 um run to ARQOS[2] | `metal_logic` |
+| Nets rerouted | at most 100 | 35; no other net's wire differs | sign-off goal, `make metal-route-report` |
+| Masks changed | reported | 9: M1 to M5, V1 to V4 | `make metal-route-report` |
+| Setup slack, SS, both modes | at least 0 | +15.5 ps (func), +7.2 ns (scan), as release 1.3 | sign-off `slack`, goal |
+| Hold slack, FF, both modes | at least 5 ps | +9.3 ps, as release 1.3 | sign-off `slack`, goal |
+| Paths through the spares, sign-off extraction | setup at SS at least 0, hold at FF at least 5 ps | +33.1 ps and +56.8 ps worst | `make metal-spare-paths` |
+| ARQOS output budget | met | +79.5 ps at SS (release 1.3: +175.0 ps) | `metal_checks` |
+| Equivalence, routed netlist to the patched RTL | proved | equivalent, and 19,851 registers proved by sign-off | `make metal-equiv`, sign-off `equiv`, `rtl` |
+| Scan shift | every chain | 16 of 16 chains, 19,700 flops, chain table unchanged | `make metal-scan-shift` |
+| Gate-level simulation, LVS, DRC | pass | gatesim 24 of 24, LVS 7 of 7, DRC clean | sign-off |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, on the working tree | `metal_signoff` |
+
 ## Status
 
 RTL freeze is declared at commit 881de6c, the last commit to change `rtl/`.
@@ -229,7 +274,8 @@ review or a failing test.
 Closed: the specification, the reference model, the RTL, the testbench, the
 constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
-hand-off views and the whole sign-off of releases 1.0, 1.1, 1.2 and 1.3.
+hand-off views and the whole sign-off of releases 1.0, 1.1, 1.2 and 1.3, and
+release 1.4's change, layout and sign-off on the working tree.
 
 Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
 1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
@@ -255,6 +301,19 @@ include, timing models) with its configuration in
 the bench top included. The scan trace now lets a spare flop or clock gate
 stay off the chains while every input is tied in its island, which changes
 nothing for the netlists without spares.
+
+Release 1.4 leaves releases 1.0 to 1.3 as they are, and `rtl/` and the
+locked files do not change. It lives under `metal1300/`: the patch of the
+RTL, testbench and reference model (`arqos.patch`, applied after the mute
+patch), the spare rewiring and routing scripts, the route, spare-path and
+group-slack reports, the make include and the timing models, with its
+configuration in `signoff/orizaba_vmf_1300_metal.toml`. The spare report
+takes the spares that a change names in use.
+
+Open for release 1.4: the five-configuration `make signoff` from a clean
+checkout and the release run on its layout. The change's sign-off, own
+checks, equivalence, scan shift and gate-level tests passed on the working
+tree.
 
 Releases 1.0, 1.1, 1.2 and 1.3 have nothing open, and `signoff/pending` is
 empty. Release 1.3's known weaknesses are listed in the verification plan,
@@ -288,6 +347,7 @@ changed netlist, in `runs/eco_mute.rst` section 7.
 | `eco/` | display mute ECO: patch, ECO scripts, make include, its design description and views |
 | `grade1300/` | 1.3 GHz grade: flow settings, make include, design description, path-class and leakage scripts, views |
 | `base1300/` | release 1.3, the grade's tape-out base: spare insertion, leakage recovery, spare report, flow settings, make include, timing models |
+| `metal1300/` | release 1.4, the metal-only change on the base: the patch, spare rewiring and routing of the touched nets, route and spare-path reports, flow settings, make include, timing models |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific make includes, synthesis script and versions |
@@ -317,7 +377,13 @@ release 1.2's own flow: the grade's bench at its clocks, the grade's flow with
 the spare islands and the leakage recovery through the final report, the
 routed-layout gate, the proof that its routed netlist equals release 1.1's
 RTL, the scan shift with its bad case, the spare report with its bad case,
-and its early sign-off. Release 1.2's layout is built by `make signoff`. Each own check, and the equivalence proof, is
+and its early sign-off. The same make then runs release 1.4 on that layout
+(`make metal-ci`): the patched model's tests, the function checks of the
+change's configuration, the ARQOS and REVISION run against release 1.3's RTL,
+the metal-only stages, the routed-layout gate, the route and spare reports
+with their bad cases, the proof that the change's routed netlist equals the
+patched RTL, the scan shift, the gate-level run on both releases' netlists
+and the early sign-off. Release 1.2's layout is built by `make signoff`. Each own check, and the equivalence proof, is
 also seen to fail on a bad input. `make model` runs the Murphi models of the read path
 (it needs the Debian package `rumur`).
 
@@ -325,7 +391,13 @@ Outside CI:
 
 | Command | Result |
 |---|---|
-| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`), the 1.3 GHz grade (`make grade-signoff`) and its tape-out base (`make base-signoff`), so that one run gives the four verdicts |
+| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`), the 1.3 GHz grade (`make grade-signoff`), its tape-out base (`make base-signoff`) and the metal-only change on it (`make metal-signoff`), so that one run gives the five verdicts |
+| `make metal-signoff` | release 1.4's layout, views, whole sign-off, routed-layout gate, own checks, scan shift, equivalence, route and spare reports with their bad cases, paths through the spares in sign-off's extraction, and the gate-level test on both releases (part of `make signoff`) |
+| `make metal-release` | release 1.4's layout and views, then its release run |
+| `make metal-logic`, `metal-route`, `metal-final`, `metal-gds` | release 1.4's stages in `build/m1300` on release 1.3's final database (`runs/metal_1300.rst`) |
+| `make metal-route-report`, `metal-spare-report`, `metal-spare-paths`, `metal-group-slack` | nets and masks that the change rerouted, the spares in use and left, the paths through them, and each path group's worst slack before and after |
+| `make metal-test-on-release`, `metal-test-gates`, `metal-test-gates-release` | the ARQOS and REVISION run on release 1.3's RTL (must fail) and the patched RTL, and on both releases' routed netlists |
+| `make metal-views`, `metal-views-check`, `metal-views-update` | release 1.4's views, their read-back, and the copy of its timing models into `metal1300/views/` |
 | `make base-signoff` | release 1.3's layout, views, whole sign-off, routed-layout gate, own checks, scan shift and its bad case, equivalence, spare report and its bad case, and the leakage limit (part of `make signoff`) |
 | `make base-release` | release 1.3's layout and views, then its release run |
 | `make base-eco`, `base-recover`, `base-final`, `base-gds` | release 1.3's stages in `build/b1300`: the grade's flow with the islands, then the leakage recovery and the final report (`runs/base_1300.rst`) |
