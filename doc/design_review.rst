@@ -417,3 +417,179 @@ recovery missed no cell of the tree, and the three Vt flavours of a cell
 differ only in implant layers. Between insertion and the post-tree hook only
 the tree build and legalization run. Rows are cut around the macros, so no
 spare lies under one. The synchronizers' first stages were RVT already.
+
+5. Metal-only Change of the Tape-out Base
+=========================================
+
+Release 1.4 (specification section 15) was reviewed in one reading of its
+scripts, its routed netlist and DEF beside release 1.3's, and sign-off's
+report of the change (run ``metal_signoff``), whose own checks are quoted and
+were not tested. The reading aimed at failures at reset, in scan and at mode
+changes, at the spare flops and chains, at hold on the new paths, and at
+what the equivalence and the ``[frozen]`` comparison prove. Three runs of the
+review back it. Run ``metal_review_timing`` timed the final DEF of both
+releases in both modes at SS and FF, with the flow's SPEF and with sign-off's
+extraction, and ran ``metal1300/spare_paths.tcl`` by hand in both
+extractions. Run ``metal_review_layout`` compared the two final netlists, the
+sections of the two final DEFs and the two committed timing models. Run
+``metal_review_gates`` ran ``qos_plane`` (seeds 2 and 3), ``axi_interleave``
+(seed 11), ``reset_core`` and ``reset_pix`` (seed 2) on the change's routed
+netlist from X, and every run passed. The scripts of these runs are not part
+of make. The faults found are listed below, followed by the figures and the
+cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Action
+     - Covering test or run
+   * - 36
+     - The change is held against the base rebuilt in ``build/b1300``, not
+       against release 1.3 as it went to tape-out. The logic script starts
+       from that database, and ``[frozen]`` and ``metal-route-report``
+       compare with its DEF, so a change of the base flow after release 1.3
+       would move the start and the reference together and pass, with base
+       layers that differ from the masks already made. No record of release
+       1.3's layout itself is kept to compare with.
+     - serious
+     - Commit a fingerprint of release 1.3's final DEF (components, rows,
+       pins and special nets) and of its GDS below M1, and check the start
+       database against it in ``make metal-logic`` and in CI.
+     - None, an open weakness. In ``make metal-signoff`` sign-off
+       ``rebuilt`` would see such a drift only through the change's own
+       timing models, and ``make metal-ci`` compares with nothing but the
+       rebuilt base.
+   * - 37
+     - The two new loads on the hold term's AND2x4 (spare_052_inv0 and
+       spare_052_oai0) and the new route of its whole net took 5.8 to
+       8.6 ps from each of the 46 other registers behind it (40 ``ARADDR``
+       bits, three ``ARID`` bits, two ``ARQOS`` bits and the head
+       pointer). The worst,
+       ``m_axi_arready`` to ``m_axi_araddr[6]``, fell from +27.7 to +20.6 ps
+       at SS in sign-off's extraction and from +24.6 to +17.0 ps in the
+       flow's under sign-off's constraints, where it becomes the worst setup
+       path of the design. Specification section 15.2 takes the hold term
+       from the AND2x4 so that the 70 um net north keeps its wire and load,
+       but the AND2x4's own net feeds the same registers, and section 15.4
+       says that the reserve left is release 1.3's. The flow's final report
+       takes its port budgets from release 1.3's ``5_route.sdc``, which
+       reads these paths 3.4 ps higher, and still gives +20.0 ps.
+     - minor
+     - State the loss and the registers in specification sections 15.2 and
+       15.4 and in the run record. Report the change of slack at every
+       endpoint behind a touched net against release 1.3, since the
+       spare-path and group-slack reports cannot show a loss outside the
+       spares that stays above a group's worst.
+     - Sign-off ``slack`` bounds it at 0 ps. The loss is seen only in run
+       ``metal_review_timing``.
+   * - 38
+     - The OAI22 reads the QN of ``ARQOS[2]`` 54 um away. The pin's load
+       rose from 3.8 to 15.8 fF and its slew at SS from 66 to 257 ps
+       (flow's extraction, limit 320 ps), and the slack of
+       ``m_axi_arqos[2]`` against its 380 ps budget fell from +175.1 to
+       +79.5 ps (sign-off's extraction). The committed model
+       ``metal1300/views/orizaba_vmf_func_ss.lib`` gives this arc 511.0 ps
+       rising and 529.1 ps falling where release 1.3's gave 433.9 and
+       432.3 ps (first entry of each table). The integration notes say that
+       the chip top takes release 1.4 with no change.
+     - minor
+     - Tell the chip top in integration notes section 15.2 that the
+       clock-to-output of ``m_axi_arqos[2]`` moved by about 100 ps within
+       its budget. A later change near the AR port should drive the far
+       branch from a spare buffer beside the register.
+     - Sign-off ``slack`` (output setup at SS), ``electrical`` (slew) and
+       ``rebuilt`` (the committed models).
+   * - 39
+     - With ``constraints/scan.sdc`` read as ``flow/checks/read_timing.tcl``
+       reads it, the flops clocked through the twelve clock gates neither
+       launch nor capture in mode scan, so 12,071 of the 19,700 scan inputs
+       have no hold check there, in releases 1.3 and 1.4 alike. The one
+       shift path that the change alters, from ``ARQOS[2]`` to the SI pin of
+       ``g_port[1].u_unpacker.slot_samples[416]``, is among them. The
+       scan-mode figures of specification section 15.4 and of ``make
+       metal-spare-paths`` are of D pins, which shift does not use.
+     - minor
+     - Find why the gated branches lose their clock in mode scan and time
+       them. Until then quote shift hold from mode func, which times every
+       scan input on the same tree.
+     - Mode func covers the path, +54.0 ps at FF in sign-off's extraction
+       against +17.2 ps in release 1.3 (run ``metal_review_timing``), and
+       ``make metal-scan-shift`` shifts it. Sign-off reports +9.3 ps of scan
+       hold, its func figure. Scan-mode timing of the gated flops is an open
+       weakness of the project's own sessions.
+   * - 40
+     - Specification section 15.2 and the run record call the hold term "no
+       pop, or the core in reset". In the netlist it is the AND2x4 of "no
+       pop" and the synchronized reset released (``u_core_reset.stage2``
+       through an inverter), which is 1 only out of reset with no pop. Read
+       as written, the formula would keep ``ARQOS[2]`` through a reset.
+     - minor
+     - Call it "no pop, with the core out of reset".
+     - ``make metal-equiv`` proves the gates. A text change.
+   * - 41
+     - Only the bench checks the patched RTL against the specification,
+       because the equivalence proves the layout equal to whatever the RTL
+       says. Sign-off's mutants drew none on the changed lines, and the
+       eighteen hand mutants that showed the bench catching faults of the
+       change ran once, outside make.
+     - minor
+     - Put the hand mutants into a target that ``make metal-ci`` runs, or
+       list them as sign-off faults of the change's configuration.
+     - Run ``metal_hand_mutants``, once. None in make, an open weakness.
+
+The timing of the paths that the change touches is given below in mode func
+with sign-off's extraction (run ``metal_review_timing``). Mode scan gave
+hold figures within 0.5 ps of these on the D pins.
+
+==========================================  =========  ===========  ===========
+Path                                        Check      Release 1.3  Release 1.4
+==========================================  =========  ===========  ===========
+``m_axi_arready`` to ``m_axi_araddr[6]``    setup SS   +27.7 ps     +20.6 ps
+``m_axi_arready`` to ``ARQOS[2]``           setup SS   +42.1 ps     +33.1 ps
+``ARQOS[2]`` to port ``m_axi_arqos[2]``     setup SS   +175.1 ps    +79.5 ps
+Into ``ARQOS[2]``, worst                    hold FF    +56.1 ps     +56.8 ps
+Into ``ring_out_data[0]``, worst            hold FF    +74.3 ps     +74.4 ps
+``ARQOS[2]`` to the next chain flop (SI)    hold FF    +17.2 ps     +54.0 ps
+==========================================  =========  ===========  ===========
+
+The cases that held were these. No spare flop or clock gate is used. The
+routed netlist differs from release 1.3's only in the 12 spares, their 12 new
+nets, the D pin of ``ARQOS[2]`` and pin A2 of the read term's AO221. The scan
+trace of the change finds 204 idle spare flops and 102 idle spare clock gates
+with every input tied, its chain listing is byte-identical to release 1.3's,
+and the chain table of the integration notes stands. The spare report counts
+6,400 tied inputs, 26 fewer than the base, which are the inputs of the 12
+spares. The COMPONENTS, ROWS, PINS, VIAS and SPECIALNETS sections of the two
+final DEFs are byte-identical, and sign-off's ``frozen`` reports no change in
+ports, pins, pin order, outline, base layers or clock tree, no cell added,
+removed, moved or resized, and 35 nets rerouted.
+
+Every path through a spare meets hold by 56.3 ps or more in both modes and
+both extractions, and ``spare_paths.tcl`` gave the run record's figures. The
+worst setup and hold of the design are release 1.3's in sign-off's report
+(+15.5 and +9.3 ps). In a core reset the hold term is 0 and the load term is
+0, so the next value is 0, and ``qos_plane`` sees an urgent code cleared by a
+core reset at gate level. ``ARQOS`` does not depend on the pixel or ring
+reset, and ``REVISION`` is a decode of the served address with no state of
+its own. The decodes that the logic script names by instance were traced.
+The OR3 is low only when bits 2 to 0 of the served address are 7, and the
+AND2 takes bit 3 with bits 7 to 4 at 0. The AND2 left with its output open
+stays on its two input nets as before, and sign-off's ``structure`` lists no
+undriven or unlisted net. The change adds no term on ``scan_en``, so after a
+shift ``ARQOS[2]`` holds the shifted bit until the next pop or core reset, as
+``ARQOS[3]`` does in release 1.3.
+
+``make metal-equiv`` proves the change's function in two steps, the patched
+RTL against its own synthesis with registers free, and the routed netlist
+against that synthesis register by register. Both hold ``scan_en`` at 0,
+leave out the scan outputs and look for no glitch on clocks or resets.
+Sign-off's ``rtl`` proved 19,330 of 19,972 registers' next states and left
+642 to 64 random runs of 20,000 cycles. These are mostly the scalers'
+product stages, the blender's base stages and the QoS arbiter's credits, and
+none of them is in the change. Its ``equiv`` proved every register and output
+against the synthesized netlist. Nothing of the change rests on random runs in
+mode func, and its shift path rests on ``make metal-scan-shift`` alone.

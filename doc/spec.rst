@@ -1784,7 +1784,7 @@ and 0 in bits 15:4. A write to it is accepted on the ring and changes nothing.
 ----------------
 
 Synthesis kept ``ARQOS[2]`` as a register that holds 0: its D input is an
-AND2 of its own value and the hold term (no pop, or the core in reset), so
+AND2 of its own value and the hold term (out of reset and no pop), so
 the change needs no spare flop and adds no clock sink or chain flop. The new
 next value is
 
@@ -1868,9 +1868,14 @@ The OAI22 takes ``ARQOS[2]``'s QN over 54 um, so that QN now drives a longer
 wire. The output path to ``m_axi_arqos[2]``, against its 380 ps budget, fell
 from +175.0 to +79.5 ps at SS, and the register's D path from +42.1 to
 +33.1 ps, both in each release's sign-off extraction (run ``metal_checks``).
-The other AR outputs and registers are unchanged to 0.3 ps. A spare buffer of
-island 082, beside the register, could take that load off the QN in a later
-revision.
+The other AR outputs are unchanged to 0.3 ps. A spare buffer of island 082,
+beside the register, could take that load off the QN in a later revision.
+
+The hold term's AND2x4 drives two new loads beside it, and its net is routed
+again whole. This costs the 46 other AR registers behind it 5.8 to 8.6 ps:
+the path from ``m_axi_arready`` to ``ARADDR[6]`` fell from +27.7 to +20.6 ps
+at SS in sign-off's extraction (design review finding 37). It stays above
+the worst path of clk_core.
 
 The flow's extraction read the ``m_axi_arready`` path at +26.6 ps. The worst
 slack of each path group is release 1.3's in both modes, as given below, so

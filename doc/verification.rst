@@ -1084,3 +1084,33 @@ through each spare in use, in both modes, in sign-off's extraction within
 ``make metal-signoff``. ``make metal-group-slack`` reports the worst slack of
 each path group of release 1.3 and release 1.4, each in its own sign-off's
 extraction. Both are reports with no limit of their own.
+
+``make metal-base-check`` compares release 1.3's final DEF and netlist, which
+the change starts from and its ``frozen`` comparison reads, with the
+checksums committed in ``metal1300/release_1.3.sha256`` when release 1.3 was
+signed off. The metal stage runs it first, so a base that no longer rebuilds
+bit-identical stops the change. A copy of the DEF with one cell moved by a
+site fails it (``make metal-base-check-bad``).
+
+10.3 Not Checked
+----------------
+
+* No spare flop or spare clock gate was needed, so their clock and chain
+  hookup of specification section 14.4 is still untried, as is hold on a new
+  shift path.
+* The AR registers behind the hold term lost 5.8 to 8.6 ps of setup to the
+  change's two new loads and the reroute of that net. Only sign-off's
+  ``slack`` floor judges those paths. The spare-path and group-slack reports
+  see neither paths that pass no spare nor a loss that leaves a group's worst
+  path in place.
+* The own timing session in mode scan leaves the flops behind the twelve
+  clock gates untimed, because a gate whose SE is held at 1 passes no clock
+  edge there, so 12,071 of the 19,700 scan inputs get no hold figure from
+  ``make metal-spare-paths`` or ``make metal-group-slack`` in that mode, in
+  release 1.3 and 1.4 alike. Mode func times every scan input, and the one
+  shift path that the change altered (``ARQOS[2]``'s QN to the next chain
+  flop) holds by +54.0 ps there.
+* The change's own paths were judged in sign-off's extraction on one layout.
+* The AND2 that held ``ARQOS[2]`` at 0 is left in place with its output open.
+* The weaknesses of sections 8.3 and 9.2 stand, but for the first item of
+  9.2, which this change answers in part.

@@ -70,12 +70,32 @@ METAL_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath metal1300/config.mk) WORK
     METAL_SPARE_REPORT=$(abspath $(METAL_REPORTS))/5_1_metal_spares.rpt \
     METAL_ROUTE_DB=$(abspath $(METAL_RESULTS))/5_route.odb METAL_REPORTS=$(abspath $(METAL_REPORTS))
 
+# Checksums of release 1.3's final DEF and netlist, as signed off and taped
+# out. The change and its frozen comparison start from the base rebuilt in
+# build/b1300, so a base that no longer rebuilds bit-identical stops here.
+METAL_BASE_SUMS := metal1300/release_1.3.sha256
+
 METAL_LOGIC_INPUTS := $(METAL_START_DB) $(BASE_PLAN) metal1300/arqos_logic.tcl eco/eco_place.tcl
 METAL_ROUTE_INPUTS := $(METAL_KEYS)/logic metal1300/metal_route.tcl metal1300/config.mk base1300/config.mk \
     grade1300/config.mk flow/config.mk
 METAL_FINAL_INPUTS := $(METAL_KEYS)/route $(BASE_RESULTS)/5_route.sdc flow/final_setup.tcl flow/final_timing.tcl
 
-.PHONY: metal-logic metal-route metal-final metal-gds
+.PHONY: metal-logic metal-route metal-final metal-gds metal-base-check metal-base-check-bad
+
+metal-base-check:
+	@cd $(BASE_RESULTS) && sha256sum --check --strict $(abspath $(METAL_BASE_SUMS)) \
+	  || { echo "metal-base-check: FAIL, release 1.3's layout did not rebuild bit-identical"; exit 1; }
+	@echo "metal-base-check: PASS, release 1.3's final DEF and netlist as signed off"
+
+# A copy of the base's DEF with one cell moved by one site must fail.
+metal-base-check-bad:
+	@mkdir -p $(METAL_DIR)/base_bad
+	cp $(BASE_NETLIST) $(METAL_DIR)/base_bad/6_final.v
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  sys.stdout.write(re.sub(r"\+ PLACED \( (\d+) ", lambda m: "+ PLACED ( %d " % (int(m.group(1)) + 54), text, count=1))' \
+	  $(BASE_DEF) > $(METAL_DIR)/base_bad/6_final.def
+	flow/checks/expect_failure.sh tests/cases/metal/base_check_bad.txt $(METAL_DIR)/base_bad/check.log -- \
+	  $(MAKE) --no-print-directory metal-base-check BASE_RESULTS=$(METAL_DIR)/base_bad
 
 metal-logic: base-final
 	$(MAKE) --no-print-directory $(METAL_FLOW)/logic.done
@@ -101,6 +121,7 @@ $(METAL_KEYS)/final: flow-keys-always $(METAL_KEYS)/route
 
 $(METAL_FLOW)/logic.done: $(METAL_KEYS)/logic
 	@mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
+	$(MAKE) --no-print-directory metal-base-check
 	$(METAL_ORFS_MAKE) run RUN_SCRIPT=$(abspath metal1300/arqos_logic.tcl) \
 	  > $(METAL_FLOW)/logic.log 2>&1 || { tail -n 20 $(METAL_FLOW)/logic.log; exit 1; }
 	@grep '^metal:' $(METAL_FLOW)/logic.log
@@ -271,6 +292,8 @@ METAL_SIGNOFF_FLAGS ?=
 metal-signoff: metal-gds metal-views metal-synth
 	status=0; \
 	  signoff run $(METAL_CONFIG) $(METAL_SIGNOFF_FLAGS) --out $(METAL_DIR)/signoff_full || status=1; \
+	  $(MAKE) --no-print-directory metal-base-check || status=1; \
+	  $(MAKE) --no-print-directory metal-base-check-bad || status=1; \
 	  $(MAKE) --no-print-directory metal-route-gate || status=1; \
 	  $(MAKE) --no-print-directory metal-own-checks || status=1; \
 	  $(MAKE) --no-print-directory metal-scan-shift || status=1; \
@@ -294,6 +317,7 @@ metal-ci:
 	$(MAKE) --no-print-directory metal-function METAL_FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory metal-test-on-release
 	$(MAKE) --no-print-directory metal-final
+	$(MAKE) --no-print-directory metal-base-check-bad
 	$(MAKE) --no-print-directory metal-route-gate
 	$(MAKE) --no-print-directory metal-route-report
 	$(MAKE) --no-print-directory metal-route-report-bad

@@ -53,7 +53,7 @@ Each structure below was judged on the path from ``m_axi_arready`` to
 ``ARQOS[2]``, whose register sits by its port 70 um north of the queue, at
 SS in the flow's extraction. The path column comes from the own checks'
 timing session and the worst slack from the flow's final report, which read
-up to 3 ps apart. The hold term, "no pop or in reset", reaches that register
+up to 3 ps apart. The hold term, "out of reset and no pop", reaches that register
 at 948 ps and its required time is about 1000 ps, so whatever follows it
 must be short.
 
@@ -139,6 +139,13 @@ Path                                     Release 1.3   Release 1.4
 D of ``ARQOS[2]``                        +42.1 ps      +33.1 ps
 D of ``ARQOS[3]``                        +26.9 ps      +27.1 ps
 =======================================  ============  ============
+
+The hold term's AND2x4 gained two loads and its net was routed again, which
+cost the AR registers behind it 5.8 to 8.6 ps: ``m_axi_arready`` to
+``ARADDR[6]`` fell from +27.7 to +20.6 ps in sign-off's extraction, still
+above clk_core's worst path. The spare-path and group-slack reports do not
+show such a loss, since it falls on paths that do not pass a spare and are
+not the worst of their group.
 
 The worst slack of each path group is release 1.3's in both releases' own
 extraction (``make metal-group-slack``): clk_core +15.5 ps setup and
