@@ -459,10 +459,12 @@ cases that held.
      - Commit a fingerprint of release 1.3's final DEF (components, rows,
        pins and special nets) and of its GDS below M1, and check the start
        database against it in ``make metal-logic`` and in CI.
-     - None, an open weakness. In ``make metal-signoff`` sign-off
-       ``rebuilt`` would see such a drift only through the change's own
-       timing models, and ``make metal-ci`` compares with nothing but the
-       rebuilt base.
+     - ``make metal-base-check``, which compares release 1.3's final DEF and
+       netlist with the checksums committed when it was signed off
+       (``metal1300/release_1.3.sha256``). The metal stage runs it first,
+       and ``make metal-signoff`` and ``make metal-ci`` run it with its bad
+       case (``metal-base-check-bad``, one cell moved by a site). The GDS is
+       not fingerprinted.
    * - 37
      - The two new loads on the hold term's AND2x4 (spare_052_inv0 and
        spare_052_oai0) and the new route of its whole net took 5.8 to
@@ -529,7 +531,8 @@ cases that held.
        as written, the formula would keep ``ARQOS[2]`` through a reset.
      - minor
      - Call it "no pop, with the core out of reset".
-     - ``make metal-equiv`` proves the gates. A text change.
+     - ``make metal-equiv`` proves the gates. The wording is corrected in
+       both documents.
    * - 41
      - Only the bench checks the patched RTL against the specification,
        because the equivalence proves the layout equal to whatever the RTL
