@@ -542,7 +542,8 @@ cases that held.
      - minor
      - Put the hand mutants into a target that ``make metal-ci`` runs, or
        list them as sign-off faults of the change's configuration.
-     - Run ``metal_hand_mutants``, once. None in make, an open weakness.
+     - ``make metal-hand-mutants`` (18 of 18 caught), which ``make
+       metal-ci`` runs, and which reports a comment-only patch as missed.
 
 The timing of the paths that the change touches is given below in mode func
 with sign-off's extraction (run ``metal_review_timing``). Mode scan gave

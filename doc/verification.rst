@@ -1043,13 +1043,18 @@ Sign-off ``mutants``               mutants of the patched RTL                  2
 Sign-off ``coverage``              lines and branches of the patched RTL       100% and 100%
 =================================  ==========================================  ===============================
 
-No mutant that sign-off drew fell on the changed lines. Eighteen mutants of
-the change written by hand (bit 2 without the ``ARID`` term or without the
-urgency, ``ARID`` below 3, 0 or 1 alone, bit 3 stuck at 0, bit 0 set, the
-release 1.3 rule, the tail entry instead of the head, no reset, a load on
-every cycle, and five faults of ``REVISION``'s read and write) were run once
-and each failed the run (run ``metal_hand_mutants``). They are not part of
-make.
+No mutant that sign-off drew fell on the changed lines, so eighteen mutants
+of the change are kept as patches in ``metal1300/mutants/``: bit 2 without
+the ``ARID`` term or without the urgency, ``ARID`` below 3, 0 or 1 alone,
+bit 3 stuck at 0, the urgency inverted, bit 0 set, the release 1.3 rule, the
+tail entry instead of the head, no reset, a load on every cycle, and six
+faults of ``REVISION``'s read and write. ``make metal-hand-mutants`` applies
+each to a copy of the patched RTL and requires the ``qos_plane`` run to end in
+a BENCH FAIL. All 18 are caught in 13 s (run ``metal_hand_mutants``), and a
+patch that changes only a comment is reported as missed. CI runs the target.
+Three of the mutants (no reset, a load on every cycle, the tail entry) are
+first caught on an X of ``ARQOS``, which a two-state simulation would not
+show, and the later checks of the same run are what catch them there.
 
 10.2 Checks of the Layout
 -------------------------

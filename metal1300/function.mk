@@ -120,3 +120,58 @@ metal-test-gates: metal-final $(METAL_SRC)/patched $(METAL_GATES_DIR)/cells/done
 	  echo "metal-test-gates: $(METAL_GATES_NETLIST), $$seconds s"; \
 	  $(call metal_expect_pass,metal-test-gates,$(METAL_GATES_DIR)/metal/sim.log,$$status); \
 	  echo "metal-test-gates: PASS"
+
+# ------------------------------------------------------------------------------
+# Hand-written mutants of the change
+# ------------------------------------------------------------------------------
+
+# Every patch in the folder is applied to a copy of the patched RTL, and the
+# ARQOS run on that copy must stop on a BENCH FAIL. The mutants are dealt to
+# the four cores in turn, one run on each core at a time. METAL_MUTANTS_DIR
+# can name another folder, such as a copy with a patch that must be missed.
+METAL_MUTANTS_DIR  ?= metal1300/mutants
+METAL_MUTANTS       = $(sort $(basename $(notdir $(wildcard $(METAL_MUTANTS_DIR)/*.patch))))
+METAL_MUTANTS_WORK := $(METAL_DIR)/hand_mutants
+METAL_MUTANT_CORES := 0 1 2 3
+
+.PHONY: metal-hand-mutants
+
+metal-hand-mutants: $(METAL_SRC)/patched
+	@test -n "$(METAL_MUTANTS)" || { echo "metal-hand-mutants: no patches in $(METAL_MUTANTS_DIR)"; exit 1; }
+	@test -n "$(METAL_QOS_ENTRY)" || { echo "metal-hand-mutants: no qos_plane run in $(METAL_DESIGN)"; exit 1; }
+	@mutants=($(METAL_MUTANTS)); cores=($(METAL_MUTANT_CORES)); \
+	for (( slot = 0; slot < $${#cores[@]}; slot++ )); do \
+	  for (( index = slot; index < $${#mutants[@]}; index += $${#cores[@]} )); do \
+	    name=$${mutants[index]}; folder=$(METAL_MUTANTS_WORK)/$$name; \
+	    rm -rf $$folder; mkdir -p $$folder; cp -r $(METAL_SRC)/rtl $$folder/; \
+	    if patch -d $$folder -p1 --force --no-backup-if-mismatch --quiet \
+	        < $(METAL_MUTANTS_DIR)/$$name.patch > $$folder/patch.log 2>&1; then \
+	      status=0; \
+	      taskset -c $${cores[slot]} $(MAKE) --no-print-directory sim \
+	        RTL_FILES="$(subst $(METAL_SRC)/rtl/,$$folder/rtl/,$(METAL_RTL_FILES))" BENCH_FILES="$(METAL_BENCH_FILES)" \
+	        SIM_PLUSARGS="$(METAL_QOS_RUN)" SIM_DIR=$$folder > /dev/null 2>&1 || status=$$?; \
+	      echo $$status > $$folder/status; \
+	    else \
+	      echo patch > $$folder/status; \
+	    fi; \
+	  done & \
+	done; \
+	wait
+	@caught=0; missed=; \
+	for name in $(METAL_MUTANTS); do \
+	  folder=$(METAL_MUTANTS_WORK)/$$name; status=$$(cat $$folder/status 2>/dev/null || echo none); \
+	  first=$$(grep -m 1 'BENCH FAIL at' $$folder/sim.log 2>/dev/null || true); \
+	  if [ "$$status" != patch ] && [ "$$status" != 0 ] && [ -n "$$first" ]; then \
+	    line="$$first"; caught=$$(( caught + 1 )); \
+	  else \
+	    missed="$$missed $$name"; \
+	    case "$$status" in \
+	      patch) line="FAIL, the patch does not apply" ;; \
+	      0)     line="FAIL, the run passes" ;; \
+	      *)     line="FAIL, the run ends without a BENCH FAIL line (exit $$status)" ;; \
+	    esac; \
+	  fi; \
+	  printf '  %-20s %s\n' "$$name" "$$line"; \
+	done; \
+	echo "metal-hand-mutants: $$caught of $(words $(METAL_MUTANTS)) mutants caught"; \
+	test -z "$$missed" || { echo "metal-hand-mutants: FAIL, not caught:$$missed"; exit 1; }

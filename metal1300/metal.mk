@@ -316,6 +316,7 @@ metal-ci:
 	$(MAKE) --no-print-directory metal-model-test
 	$(MAKE) --no-print-directory metal-function METAL_FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory metal-test-on-release
+	$(MAKE) --no-print-directory metal-hand-mutants
 	$(MAKE) --no-print-directory metal-final
 	$(MAKE) --no-print-directory metal-base-check-bad
 	$(MAKE) --no-print-directory metal-route-gate

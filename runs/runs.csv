@@ -69,7 +69,7 @@ signoff_clean_clone_1.3,2026-12-26,47397af,sign-off,3,86354,15507.9,15.5,,9.3,,0
 release_1.3,2026-12-26,5d1e049,release,3,86354,15507.9,15.5,,9.3,,0,"make base-release in the working tree on the layout of signoff_clean_clone_1.3 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_base, 32 passed (lock, rebuilt, frozen, goals, record 17 of 17, faults, gatesim, equiv, rtl, drc, lvs, power 184.1 mW, ir 1.59%); 24 min"
 ci_clean_clone_1.3b,2026-12-26,c59135b,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes in 24 min 35 s (exit 0), with make ci beside make base-ci; the base's branch (bench at the grade's clocks, flow with the islands and recovery, gate, equivalence, scan shift and its bad case, spare report and its bad case, early sign-off) ended after 16 min; the last minutes of the clean-checkout make signoff ran beside its first 15 min"
 metal_function,2026-12-26,834e7cc,function,3,,,,,,,,"make metal-function (lock, design, bench, mutants, coverage of the patched RTL, 4 cores, 4 min): all 12 runs BENCH PASS including registers,qos_plane, 3.00 pixels per cycle, lines 100% (1478), branches 100% (627), mutants 29 of 30 and 20 of 20 (survivor 16, the known one); no drawn mutant on the changed lines"
-metal_hand_mutants,2026-12-26,834e7cc,function,3,,,,,,,,"18 mutants of the change written by hand and run once outside make against +test=registers,qos_plane: bit 2 without the ARID term or urgency, ARID below 3, ARID 0 only, ARID 1 only, bit 3 stuck at 0, urgency inverted, bit 0 set, the release 1.3 rule, tail entry, no reset, load every cycle, five REVISION read and write faults; every one failed the run"
+metal_hand_mutants,2026-12-27,d66eaa7,function,3,,,,,,,,"make metal-hand-mutants: the 18 mutants of metal1300/mutants (12 of ARQOS, 6 of REVISION) each applied to a copy of the patched RTL and run with +test=registers,qos_plane, four at a time on one core each: 18 of 18 caught in 12.7 s; a comment-only patch added to a copy of the folder is reported missed (18 of 19, exit 2); reset_lost, loaded_always and tail_entry are first caught on an X of ARQOS"
 metal_attempts,2026-12-26,ac804c6,metal ECO,3,,,,,,,,"five structures for ARQOS[2] judged at SS in the flow extraction, path from m_axi_arready / worst: AOI22 of the selects + buffer + NAND2 at the register -16.7 / -13.3 ps; pop from the AO21 + AO22 at the register -16.0 / -14.7; NAND2 of the rerouted select nets -29.5 / -26.0; hold net tapped at the register +14.1 / +5.3 (ARADDR paths lost 14 ps, +9.4 with M7); whole next value beside the queue + buffer +26.6 / +20.0, kept; M2-M4 only gave +14.8 / +7.5"
 metal_logic,2026-12-26,ac804c6,metal ECO,3,100115,15507.9,,,,,,"make metal-logic on release 1.3 final database: 12 spares (islands 052 and 041), 0 cells added, 35 nets to route; worst spare reach 81.0 um for the buffer that drives the register, all others within 14 um except the OAI22 (53.9 um to the register QN)"
 metal_route,2026-12-26,ac804c6,metal ECO,3,100115,15507.9,20.0,0,10.4,,0,"make metal-route and metal-final: 102647 nets held as special wiring (2025866 shapes), 35 nets routed on M2-M5 in 5 s, 0 router violations; only the 35 differ from release 1.3 (metal-route-report), masks M1-M5 and V1-V4; flow final report clk_core setup +20.0 ps SS and hold +10.4 ps FF, as release 1.3"
