@@ -311,24 +311,26 @@ metal-release: metal-gds metal-views metal-synth
 	signoff run $(METAL_CONFIG) --release --out $(METAL_DIR)/signoff_release
 
 # The change on release 1.3's flow, with its function, gates, equivalence,
-# route and spare reports and early sign-off. CI runs it after make base-ci.
-metal-ci:
+# route and spare reports and early sign-off. CI runs the function part
+# beside make ci and the layout part after make base-ci. The proof runs on
+# its own, since its budget is in wall time, and the other checks after the
+# metal stage run four at a time.
+.PHONY: metal-ci-function metal-ci-layout
+
+metal-ci: metal-ci-function metal-ci-layout
+
+metal-ci-function:
 	$(MAKE) --no-print-directory metal-model-test
 	$(MAKE) --no-print-directory metal-function METAL_FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory metal-test-on-release
 	$(MAKE) --no-print-directory metal-hand-mutants
+
+metal-ci-layout:
 	$(MAKE) --no-print-directory metal-final
-	$(MAKE) --no-print-directory metal-base-check-bad
-	$(MAKE) --no-print-directory metal-route-gate
-	$(MAKE) --no-print-directory metal-route-report
-	$(MAKE) --no-print-directory metal-route-report-bad
-	$(MAKE) --no-print-directory metal-spare-report
-	$(MAKE) --no-print-directory metal-spare-report-bad
 	$(MAKE) --no-print-directory metal-equiv
-	$(MAKE) --no-print-directory metal-scan-shift
-	$(MAKE) --no-print-directory metal-test-gates
-	$(MAKE) --no-print-directory metal-test-gates-release
-	$(MAKE) --no-print-directory metal-early
+	$(MAKE) --no-print-directory -j 4 --output-sync=target metal-base-check-bad metal-route-gate \
+	  metal-route-report metal-route-report-bad metal-spare-report metal-spare-report-bad \
+	  metal-scan-shift metal-test-gates metal-test-gates-release metal-early
 
 # openroad draws the routed change, with the spares in use and the rerouted
 # nets marked, and a zoom on each island in use
