@@ -313,7 +313,14 @@ takes the spares that a change names in use.
 Open for release 1.4: the five-configuration `make signoff` from a clean
 checkout and the release run on its layout. The change's sign-off, own
 checks, equivalence, scan shift and gate-level tests passed on the working
-tree.
+tree. Its known weaknesses are listed in the verification plan, section
+10.3, and the design review, section 5: the spare flop and clock gate
+hookup is still untried, the AR registers behind the hold term lost 5.8 to
+8.6 ps of setup that only sign-off's floor judges, `m_axi_arqos[2]` leaves
+its register about 90 ps later than in release 1.3 (79.5 ps inside its
+budget), and the own timing session leaves the gated flops untimed in mode
+scan. The change starts only from a release 1.3 layout whose DEF and netlist
+match the checksums taken at its sign-off (`make metal-base-check`).
 
 Releases 1.0, 1.1, 1.2 and 1.3 have nothing open, and `signoff/pending` is
 empty. Release 1.3's known weaknesses are listed in the verification plan,
