@@ -1854,15 +1854,14 @@ through the spares are given below, worst of each spare, in mode func (run
 pins, and the paths through the spares meet setup by more than 7 ns and hold
 by 56.3 ps.
 
-====================================================  =========  =========
-Path                                                  Setup SS   Hold FF
-====================================================  =========  =========
-``m_axi_arready`` to ``ARQOS[2]`` (spare_052_inv0,       +33.1 ps   +56.8 ps
-oai0, buf0)
-Head pointer and queue entries to ``ARQOS[2]``        +411.4 ps  +78.9 ps
-Synchronized core reset to ``ARQOS[2]``               +272.2 ps  +151.9 ps
-Ring address to ``ring_out_data[0]`` (clk_ring)       +3839.7 ps +126.2 ps
-====================================================  =========  =========
+================================================  ==========  ==========
+Path                                              Setup SS    Hold FF
+================================================  ==========  ==========
+``m_axi_arready`` to ``ARQOS[2]``, hold term      +33.1 ps    +56.8 ps
+Head pointer and queue entries to ``ARQOS[2]``    +411.4 ps   +78.9 ps
+Synchronized core reset to ``ARQOS[2]``           +272.2 ps   +151.9 ps
+Ring address to ``ring_out_data[0]`` (clk_ring)   +3839.7 ps  +126.2 ps
+================================================  ==========  ==========
 
 The OAI22 takes ``ARQOS[2]``'s QN over 54 um, so that QN now drives a longer
 wire. The output path to ``m_axi_arqos[2]``, against its 380 ps budget, fell
