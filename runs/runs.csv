@@ -76,4 +76,4 @@ metal_route,2026-12-26,ac804c6,metal ECO,3,100115,15507.9,20.0,0,10.4,,0,"make m
 metal_signoff,2026-12-26,ac804c6,sign-off,3,86733,15507.9,15.5,,9.3,,0,"signoff run orizaba_vmf_1300_metal --record on the working tree, 27 min: SIGNOFF PASS, 31 passed; frozen ports, pins, pin_order, outline, base_layers, clock_tree 0 changes; cells added/removed/moved/resized 0, nets_rerouted 35; gatesim 24 of 24, equiv 19851 registers proved, LVS and DRC pass; power 184.1 mW, drop 1.59% / 1.57%; spare paths in its extraction: m_axi_arready to ARQOS[2] +33.1 ps SS, +56.8 ps FF hold; every path group as release 1.3"
 metal_checks,2026-12-26,9450ab4,own checks,3,,,,,,,,"make metal-equiv (routed netlist equals the patched RTL, 55 s + 5 s), metal-scan-shift (16 chains, 19700 flops), metal-own-checks (7 pass, 4 N/A clock slew), metal-route-report and its bad case, metal-spare-report and its bad case, metal-test-gates (qos_plane passes on the 1.4 netlist, 10 s) and metal-test-gates-release (fails on 1.3 on REVISION and ARQOS, 4 s), metal-group-slack; in each release's sign-off extraction at SS the output path ARQOS[2] to m_axi_arqos[2] fell from +175.0 to +79.5 ps (QN now drives the 54 um wire to the OAI22) and its D path from +42.1 to +33.1 ps; ARQOS[3] unchanged to 0.3 ps"
 ci_clean_clone_1.4,2026-12-27,9450ab4,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes (exit 0) in 34 min 38 s, beside the clean-checkout make signoff of the same commit for its whole length; make ci beside make base-ci then make metal-ci in sequence; the base rebuilt there matches release 1.3's checksums"
-ci_clean_clone_1.4b,2026-12-27,0aabfef,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes (exit 0) in 38 min 59 s, again beside the clean-checkout make signoff (its grade and base sign-offs); the change's function checks and 18 hand mutants beside make ci, its layout checks after make base-ci with the proof alone and the rest four at a time; no run alone was made yet"
+ci_clean_clone_1.4b,2026-12-27,0aabfef,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes (exit 0) in 38 min 59 s, again beside the clean-checkout make signoff of 9450ab4 (its release 1.0 and 1.1 sign-offs and checks); the change's function checks and 18 hand mutants beside make ci, its layout checks after make base-ci with the proof alone and the rest four at a time; no run alone was made yet"
