@@ -385,12 +385,14 @@ the spare islands and the leakage recovery through the final report, the
 routed-layout gate, the proof that its routed netlist equals release 1.1's
 RTL, the scan shift with its bad case, the spare report with its bad case,
 and its early sign-off. The same make then runs release 1.4 on that layout
-(`make metal-ci`): the patched model's tests, the function checks of the
-change's configuration, the ARQOS and REVISION run against release 1.3's RTL,
-the metal-only stages, the routed-layout gate, the route and spare reports
-with their bad cases, the proof that the change's routed netlist equals the
-patched RTL, the scan shift, the gate-level run on both releases' netlists
-and the early sign-off. Release 1.2's layout is built by `make signoff`. Each own check, and the equivalence proof, is
+(`make metal-ci-layout`): the check that release 1.3 rebuilt bit-identical
+with its bad case, the metal-only stages, the routed-layout gate, the route
+and spare reports with their bad cases, the proof that the change's routed
+netlist equals the patched RTL, the scan shift, the gate-level run on both
+releases' netlists and the early sign-off. A third make beside them runs the
+change's function (`make metal-ci-function`): the patched model's tests, the
+function checks of the change's configuration, the ARQOS and REVISION run
+against release 1.3's RTL, and the 18 mutants of the change. Release 1.2's layout is built by `make signoff`. Each own check, and the equivalence proof, is
 also seen to fail on a bad input. `make model` runs the Murphi models of the read path
 (it needs the Debian package `rumur`).
 
