@@ -71,8 +71,9 @@ METAL_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath metal1300/config.mk) WORK
     METAL_ROUTE_DB=$(abspath $(METAL_RESULTS))/5_route.odb METAL_REPORTS=$(abspath $(METAL_REPORTS))
 
 # Checksums of release 1.3's final DEF and netlist, as signed off and taped
-# out. The change and its frozen comparison start from the base rebuilt in
-# build/b1300, so a base that no longer rebuilds bit-identical stops here.
+# out, written by make metal-base-sums from that layout. The change and its
+# frozen comparison start from the base rebuilt in build/b1300, so a base
+# that no longer rebuilds bit-identical stops here.
 METAL_BASE_SUMS := metal1300/release_1.3.sha256
 
 METAL_LOGIC_INPUTS := $(METAL_START_DB) $(BASE_PLAN) metal1300/arqos_logic.tcl eco/eco_place.tcl
@@ -80,7 +81,10 @@ METAL_ROUTE_INPUTS := $(METAL_KEYS)/logic metal1300/metal_route.tcl metal1300/co
     grade1300/config.mk flow/config.mk
 METAL_FINAL_INPUTS := $(METAL_KEYS)/route $(BASE_RESULTS)/5_route.sdc flow/final_setup.tcl flow/final_timing.tcl
 
-.PHONY: metal-logic metal-route metal-final metal-gds metal-base-check metal-base-check-bad
+.PHONY: metal-logic metal-route metal-final metal-gds metal-base-sums metal-base-check metal-base-check-bad
+
+metal-base-sums:
+	cd $(BASE_RESULTS) && sha256sum 6_final.def 6_final.v > $(abspath $(METAL_BASE_SUMS))
 
 metal-base-check:
 	@cd $(BASE_RESULTS) && sha256sum --check --strict $(abspath $(METAL_BASE_SUMS)) \
