@@ -178,7 +178,38 @@ release 1.4's, from X, in 4 s and 10 s.
      BENCH FAIL at 2365.340 ns: ARQOS 1000 with ARID 0, bit 2 is set exactly ...
    metal-test-gates: PASS
 
-6. Not Checked
+6. Clean Checkout and Release (runs signoff_clean_clone_1.4, release_1.4)
+=========================================================================
+
+``make signoff METAL_SIGNOFF_FLAGS=--record`` in a fresh clone of 9450ab4,
+with an empty HOME, ended with exit 0 after 4 h 40 min. Two CI runs and the
+working tree's own checks ran beside it for its first 90 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS orizaba_vmf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS orizaba_vmf_eco: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS orizaba_vmf_1300: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS orizaba_vmf_1300_base: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS orizaba_vmf_1300_metal: 30 passed; not applicable: lock, antenna, levels, record
+
+The routed-layout gate, own checks, scan shift and routed equivalence passed
+for all five, and so did the change's reports and gate-level test. The DEF,
+netlist, SPEF and views of all five are bit-identical to the working tree's,
+and the flow's GDS files are equal but for their date records, so releases
+1.0 to 1.3 rebuilt unchanged. The change's recorded figures equal those of
+run ``metal_signoff``.
+
+``make metal-release`` on the same layout in the working tree, with the
+locked files compared and nothing pending, took 31 min.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS orizaba_vmf_1300_metal: 32 passed; not applicable: antenna, levels
+
+7. Not Checked
 ==============
 
 The spare flop, clock gate and chain hookup of specification section 14.4
