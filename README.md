@@ -78,12 +78,17 @@ section 15). Twelve spare cells of islands 052 and 041 are wired in and 35
 nets rerouted on metal and via layers M1 to M5 and V1 to V4. Every cell,
 fill cell and clock-tree cell, the pins and the outline are release 1.3's,
 which sign-off's `frozen` check confirms with 0 changes in each class. It is
-the grade that chip integration takes. Its configuration passed sign-off on
-the working tree (`SIGNOFF PASS orizaba_vmf_1300_metal: 31 passed`, run
-`metal_signoff`, `runs/metal_1300.rst`). The five-configuration `make
-signoff` from a clean checkout and the release run of release 1.4 follow in
-the status below. Its abstract is release 1.2's, its timing models are kept
-in `metal1300/views/`, and `make metal-views` builds the rest.
+the grade that chip integration takes. It is commit 346b0e5. Its layout
+was rebuilt from a clean checkout of commit 9450ab4 by `make signoff`, which
+gave SIGNOFF PASS for release 1.0 (30 checks), the ECO's configuration (31),
+the grade (31), the base (31) and the change (`SIGNOFF PASS
+orizaba_vmf_1300_metal: 30 passed`), each with its own checks, scan shift and
+routed equivalence, and rebuilt the layouts of releases 1.0 to 1.3
+bit-identical (run `signoff_clean_clone_1.4`). The change's release run on
+that layout, with the locked files compared and nothing pending, ended
+`SIGNOFF PASS orizaba_vmf_1300_metal: 32 passed` (run `release_1.4`,
+`runs/metal_1300.rst`). Its abstract is release 1.2's, its timing models are
+kept in `metal1300/views/`, and `make metal-views` builds the rest.
 
 ![Release 1.4 with its spares in use and rerouted nets marked](runs/metal_routed.png)
 
@@ -237,10 +242,13 @@ The tables of releases 1.0, 1.1 and 1.2 above are unchanged.
 
 ### Metal-only change of the tape-out base (release 1.4)
 
-The change's targets on its own layout are given below, from the sign-off of
-the working tree at commit ac804c6 (run `metal_signoff`, recorded in
-`runs/signoff.csv`) and the runs `metal_logic`, `metal_route`,
-`metal_function` and `metal_checks` on the same layout
+The change's targets on its own layout are given below. Sign-off figures come
+from `make signoff` in a clean checkout of commit 9450ab4 (run
+`signoff_clean_clone_1.4`), whose figures of the change equal those recorded
+in `runs/signoff.csv` by run `metal_signoff`, and from the release run
+`release_1.4`. The other figures come from runs `metal_logic`,
+`metal_route`, `metal_function`, `metal_hand_mutants` and `metal_checks` on
+the same layout, which the clean checkout rebuilt bit-identical
 (`runs/metal_1300.rst`). The tables of releases 1.0 to 1.3 above are
 unchanged.
 
@@ -261,7 +269,10 @@ unchanged.
 | Equivalence, routed netlist to the patched RTL | proved | equivalent, and 19,851 registers proved by sign-off | `make metal-equiv`, sign-off `equiv`, `rtl` |
 | Scan shift | every chain | 16 of 16 chains, 19,700 flops, chain table unchanged | `make metal-scan-shift` |
 | Gate-level simulation, LVS, DRC | pass | gatesim 24 of 24, LVS 7 of 7, DRC clean | sign-off |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, on the working tree | `metal_signoff` |
+| Mutants of the change | every one caught | 18 of 18, a comment-only patch reported missed | `make metal-hand-mutants` |
+| Base of the change | release 1.3 as signed off | DEF and netlist match the checksums taken at release 1.3's sign-off | `make metal-base-check` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout, with the gate, own checks, scan shift, equivalence, route and spare reports, spare paths and gate-level test | `signoff_clean_clone_1.4` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks, lock and record compared | `release_1.4` |
 
 ## Status
 
@@ -274,8 +285,7 @@ review or a failing test.
 Closed: the specification, the reference model, the RTL, the testbench, the
 constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
-hand-off views and the whole sign-off of releases 1.0, 1.1, 1.2 and 1.3, and
-release 1.4's change, layout and sign-off on the working tree.
+hand-off views and the whole sign-off of releases 1.0 to 1.4.
 
 Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
 1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
@@ -310,10 +320,7 @@ group-slack reports, the make include and the timing models, with its
 configuration in `signoff/orizaba_vmf_1300_metal.toml`. The spare report
 takes the spares that a change names in use.
 
-Open for release 1.4: the five-configuration `make signoff` from a clean
-checkout and the release run on its layout. The change's sign-off, own
-checks, equivalence, scan shift and gate-level tests passed on the working
-tree. Its known weaknesses are listed in the verification plan, section
+Release 1.4 has nothing open. Its known weaknesses are listed in the verification plan, section
 10.3, and the design review, section 5: the spare flop and clock gate
 hookup is still untried, the AR registers behind the hold term lost 5.8 to
 8.6 ps of setup that only sign-off's floor judges, `m_axi_arqos[2]` leaves
@@ -322,7 +329,7 @@ budget), and the own timing session leaves the gated flops untimed in mode
 scan. The change starts only from a release 1.3 layout whose DEF and netlist
 match the checksums taken at its sign-off (`make metal-base-check`).
 
-Releases 1.0, 1.1, 1.2 and 1.3 have nothing open, and `signoff/pending` is
+Releases 1.0 to 1.3 have nothing open either, and `signoff/pending` is
 empty. Release 1.3's known weaknesses are listed in the verification plan,
 section 9.2, and `runs/base_1300.rst`: no metal-only change has been tried on
 the base, the spares are not simulated, the 20 ps reserve in the flow rests on
