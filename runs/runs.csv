@@ -79,3 +79,4 @@ ci_clean_clone_1.4,2026-12-27,9450ab4,CI,3,,,,,,,,".ci/run in a fresh clone with
 ci_clean_clone_1.4b,2026-12-27,0aabfef,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes (exit 0) in 38 min 59 s, again beside the clean-checkout make signoff of 9450ab4 (its release 1.0 and 1.1 sign-offs and checks); the change's function checks and 18 hand mutants beside make ci, its layout checks after make base-ci with the proof alone and the rest four at a time; no run alone was made yet"
 signoff_clean_clone_1.4,2026-12-27,9450ab4,sign-off,3,86733,15507.9,15.5,,9.3,,0,"make signoff METAL_SIGNOFF_FLAGS=--record from a fresh clone with an empty HOME, exit 0 after 4 h 40 min, with two CI runs and the own checks of the working tree beside it for its first 90 min: SIGNOFF PASS orizaba_vmf (30 passed), orizaba_vmf_eco (31), orizaba_vmf_1300 (31), orizaba_vmf_1300_base (31), orizaba_vmf_1300_metal (30); routed-layout gate, own checks, scan shift and routed equivalence pass for all five; for the base the scan, spare and leakage checks with their bad cases, for the change the route and spare reports with their bad cases, the paths through the spares (+33.1 ps setup, +56.8 ps hold) and the gate-level test on both releases; the change's recorded figures equal the working tree's; DEF, netlist, SPEF and views of all five bit-identical to the working tree's, and the flow GDS equal but for its date records"
 release_1.4,2026-12-27,daa67ed,release,3,86733,15507.9,15.5,,9.3,,0,"make metal-release in the working tree on the layout of signoff_clean_clone_1.4 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_metal, 32 passed (lock, rebuilt, frozen 0 changes in 6 classes, goals with 0 cells added/removed/moved/resized and 35 nets rerouted, record 17 of 17, faults, gatesim 24 of 24, equiv, rtl, drc, lvs, power 184.1 mW, ir 1.59%); 31 min"
+ci_clean_clone_1.4c,2026-12-27,daa67ed,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME, with nothing else running, passes (exit 0) in 30 min 34 s, 34 s over the 30 min aim: make ci beside make base-ci then make metal-ci-layout and beside make metal-ci-function (bench, test on release 1.3, 18 mutants of the change in 13 s); the function branch ended first, the layout branch at about 28 min, and make ci, slowed by the two beside it, last"

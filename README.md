@@ -320,7 +320,10 @@ group-slack reports, the make include and the timing models, with its
 configuration in `signoff/orizaba_vmf_1300_metal.toml`. The spare report
 takes the spares that a change names in use.
 
-Release 1.4 has nothing open. Its known weaknesses are listed in the verification plan, section
+Open for release 1.4: CI from a fresh clone with an empty HOME passes in
+30 min 34 s with nothing else running (run `ci_clean_clone_1.4c`), 34 s over
+the 30 min aim, because the change's two CI branches slow `make ci` beside
+them. Nothing of the release itself is open. Its known weaknesses are listed in the verification plan, section
 10.3, and the design review, section 5: the spare flop and clock gate
 hookup is still untried, the AR registers behind the hold term lost 5.8 to
 8.6 ps of setup that only sign-off's floor judges, `m_axi_arqos[2]` leaves
