@@ -128,6 +128,8 @@ SIM_SEED         ?= 1
 SIM_PLUSARGS     ?=
 SIM_NETLIST      ?=
 SIM_DIR          ?= build/sim
+# Parameters of the bench top as NAME=VALUE, for example LANES=2
+SIM_PARAMS       ?=
 
 .PHONY: sim
 
@@ -136,7 +138,7 @@ sim:
 	@mkdir -p $(SIM_DIR)
 	status=0; \
 	$(POPPY) sim $(addprefix -I,$(RTL_INCLUDE_DIRS)) $(addprefix -v ,$(SIM_CELL_MODELS) $(SIM_MACRO_MODELS)) \
-	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) \
+	  $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(addprefix -G ,$(SIM_PARAMS)) \
 	  $(if $(SIM_NETLIST),-nospecify --timescale 1ns/1ps) $(SIM_PLUSARGS) \
 	  > $(SIM_DIR)/sim.log 2>&1 || status=$$?; \
 	tail -n 5 $(SIM_DIR)/sim.log; exit $$status
