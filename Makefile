@@ -50,10 +50,11 @@ include flow/checks/checks.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
 include flow/checks/scan.mk
-include eco/eco.mk
+include eco/source.mk
 include grade1300/grade.mk
 include base1300/base.mk
-include metal1300/metal.mk
+include metal1300/source.mk
+include fix1300/fix.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -135,23 +136,19 @@ skew-schedule-table:
 # Whole sign-off from a clean build, outside CI
 # ----------------------------------------------------------------------------
 
-# Release 1.0 first, then the display mute ECO on its layout, then the
-# 1.3 GHz grade, its tape-out base and the metal-only change on that base. Each configuration's verdict comes
+# Release 1.0, whose configuration the locked limits name, then release 1.5,
+# the grade that chip integration takes. Each configuration's verdict comes
 # first, and the own checks, the routed-layout gate, the scan shift and the
 # routed equivalence run even when it fails.
 .PHONY: signoff release
-signoff: gds views eco-gds eco-views eco-synth grade-gds grade-views grade-synth base-gds base-views \
-    metal-gds metal-views metal-synth
+signoff: gds views fix-gds fix-views fix-synth
 	status=0; \
 	  signoff run $(CONFIG) --out $(BUILD)/signoff_full || status=1; \
 	  $(MAKE) --no-print-directory route-gate || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift-final || status=1; \
 	  $(MAKE) --no-print-directory equiv-final || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; \
-	  $(MAKE) --no-print-directory grade-signoff || status=1; \
-	  $(MAKE) --no-print-directory base-signoff || status=1; \
-	  $(MAKE) --no-print-directory metal-signoff || status=1; \
+	  $(MAKE) --no-print-directory fix-signoff FIX_SIGNOFF_FLAGS=$(FIX_SIGNOFF_FLAGS) || status=1; \
 	  exit $$status
 
 # The release bars: nothing may be open
@@ -173,9 +170,7 @@ rebuilt: views
 .PHONY: ci
 ci: model-test signoff-function place early check_floorplan check_floorplan_bad \
     final route-gate route-gate-selftest early-final scan-shift-final scan-shift-selftest \
-    equiv-final equiv-final-selftest views views-check views-check-selftest rebuilt \
-    eco-model-test eco-function eco-mute-on-release eco-final eco-route-gate eco-equiv \
-    eco-scan-shift eco-early
+    equiv-final equiv-final-selftest views views-check views-check-selftest rebuilt
 
 .PHONY: clean
 clean:

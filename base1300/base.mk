@@ -22,9 +22,12 @@ BASE_PLAN     := $(BASE_RESULTS)/4_spare_plan.tsv
 
 # The grade's synthesis, constraints and flow up to its timing ECO, with the
 # spare islands placed before the clock tree
+BASE_FLOW_CONFIG   := base1300/config.mk
+BASE_FLOW_INCLUDES := grade1300/config.mk flow/config.mk
+
 BASE_FLOW_MAKE = $(GRADE_MAKE) FLOW_WORK=$(BASE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH) FLOW_SDC=$(GRADE_SDC) \
-    FLOW_CONFIG=base1300/config.mk FLOW_RTL_FILES="$(ECO_RTL_FILES)" \
-    FLOW_CONFIG_INCLUDES="grade1300/config.mk flow/config.mk base1300/spare_insert.tcl base1300/cts_spares.tcl base1300/cts_hold_spares.tcl"
+    FLOW_CONFIG=$(BASE_FLOW_CONFIG) FLOW_RTL_FILES="$(ECO_RTL_FILES)" \
+    FLOW_CONFIG_INCLUDES="$(BASE_FLOW_INCLUDES) base1300/spare_insert.tcl base1300/cts_spares.tcl base1300/cts_hold_spares.tcl"
 
 base-floorplan base-place base-cts base-route base-eco: base-%: $(ECO_SRC)/patched grade-sdc
 	$(BASE_FLOW_MAKE) $*
@@ -32,11 +35,11 @@ base-floorplan base-place base-cts base-route base-eco: base-%: $(ECO_SRC)/patch
 # Leakage recovery, then the final report and GDS, on the ECO's database.
 # The ECO's result is kept as 5_4_eco.odb, so that recovery can run again on
 # its own.
-BASE_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath base1300/config.mk) WORK_HOME=$(abspath $(BASE_FLOW)) \
+BASE_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath $(BASE_FLOW_CONFIG)) WORK_HOME=$(abspath $(BASE_FLOW)) \
     SYNTH_NETLIST_FILES=$(abspath $(GRADE_SYNTH)) SDC_FILE=$(abspath $(GRADE_SDC)) \
     LAYER_PARASITICS_FILE=$(abspath $(FLOW_ESTIMATES))
 
-BASE_RECOVER_INPUTS := $(BASE_KEYS)/eco base1300/recover.tcl base1300/config.mk $(GRADE_SDC) $(FLOW_SCAN_SDC) \
+BASE_RECOVER_INPUTS := $(BASE_KEYS)/eco base1300/recover.tcl $(BASE_FLOW_CONFIG) $(BASE_FLOW_INCLUDES) $(GRADE_SDC) $(FLOW_SCAN_SDC) \
     $(FLOW_ESTIMATES)
 BASE_FINAL_INPUTS   := $(BASE_KEYS)/recover flow/final_setup.tcl flow/final_timing.tcl
 
@@ -96,7 +99,7 @@ BASE_CHECK_MAKE = $(GRADE_CHECK_MAKE)
 # Routed netlist against release 1.1's RTL, through the grade's synthesis
 base-equiv: base-final
 	$(BASE_CHECK_MAKE) equiv-final FINAL_NETLIST=$(BASE_NETLIST) EQUIV_FINAL_SYNTH_NETLIST=$(GRADE_SYNTH) \
-	  EQUIV_FINAL_DIR=$(abspath $(realpath build))/b1300/equiv_final
+	  EQUIV_FINAL_DIR=$(abspath $(realpath build))/$(patsubst build/%,%,$(BASE_DIR))/equiv_final
 
 base-early: base-final
 	signoff run $(BASE_CONFIG) --early $(BASE_DEF) --out $(BASE_DIR)/signoff_early
@@ -199,10 +202,12 @@ base-slvt-slack: base-final
 
 .PHONY: base-views base-views-check base-views-update base-rebuilt
 
+BASE_VIEWS_COMMITTED_DIR := base1300/views
+
 # The base's abstract equals release 1.2's, which sign-off compares with the
 # one just built, so only the timing models are kept here.
 BASE_VIEWS_MAKE = $(BASE_CHECK_MAKE) FLOW_SDC=$(GRADE_SDC) VIEWS_RESULTS=$(BASE_RESULTS) VIEWS_LAYOUT=$(BASE_FLOW) \
-    VIEWS_DIR=$(BASE_DIR)/views VIEWS_WORK=$(BASE_DIR)/views_work VIEWS_COMMITTED_DIR=base1300/views \
+    VIEWS_DIR=$(BASE_DIR)/views VIEWS_WORK=$(BASE_DIR)/views_work VIEWS_COMMITTED_DIR=$(BASE_VIEWS_COMMITTED_DIR) \
     VIEWS_COMMITTED="orizaba_vmf_func_ss.lib orizaba_vmf_func_ff.lib" VIEWS_TOP_FUNC_SDC=$(GRADE_TOP_SDC) \
     VIEWS_GDS_VT="R L SL"
 

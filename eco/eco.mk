@@ -3,9 +3,8 @@
 # Display mute ECO on the release 1.0 layout
 # ==============================================================================
 
-ECO_DIR       := build/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCH     := eco/mute.patch
+include eco/source.mk
+
 ECO_CONFIG    := signoff/orizaba_vmf_eco.toml
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH     := $(ECO_SYNTH_DIR)/orizaba_vmf.v
@@ -15,10 +14,6 @@ ECO_RESULTS   := $(ECO_FLOW)/results/asap7/orizaba_vmf/base
 ECO_REPORTS   := $(ECO_FLOW)/reports/asap7/orizaba_vmf/base
 ECO_NETLIST   := $(ECO_RESULTS)/6_final.v
 ECO_DEF       := $(ECO_RESULTS)/6_final.def
-
-# The release's sources, patched in a copy
-ECO_SOURCES   := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f tb/macros/*.sv model/*.py) $(shell find tests/cases -type f))
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
 # The start database is release 1.0's final one.
 ECO_START_DB  := $(FLOW_RESULTS)/6_final.odb
@@ -30,25 +25,6 @@ ECO_ORFS_MAKE = $(ORFS_MAKE) WORK_HOME=$(abspath $(ECO_FLOW)) \
 .PHONY: eco-model-test eco-src eco-synth eco-logic eco-repair eco-final eco-gds eco-equiv eco-equiv-selftest \
         eco-early eco-scan-shift eco-own-checks eco-views eco-views-check eco-views-update \
         eco-rebuilt eco-function eco-signoff eco-release eco-mute-on-release eco-route-gate
-
-# ------------------------------------------------------------------------------
-# Patched sources
-# ------------------------------------------------------------------------------
-
-$(eval $(call content_stamp,eco_src,$(ECO_PATCH) $(ECO_SOURCES)))
-
-$(ECO_SRC)/patched: $(call stamp,eco_src)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-	touch $@
-
-eco-src: $(ECO_SRC)/patched
-
-# The patched reference model's own tests
-eco-model-test: $(ECO_SRC)/patched
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # ------------------------------------------------------------------------------
 # Reference netlist

@@ -17,4 +17,4 @@ GRADE_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 export ASAP7_USE_VT            = RVT LVT SLVT
 
 # The scan stitch reads the patched RTL of release 1.1.
-export RTL_DIR                 = $(abspath $(GRADE_SCRIPTS)/../build/eco/src/rtl)
+export RTL_DIR                ?= $(abspath $(GRADE_SCRIPTS)/../build/eco/src/rtl)

@@ -45,8 +45,10 @@ grade-sdc: $(GRADE_SDC) $(GRADE_TOP_SDC)
 # ------------------------------------------------------------------------------
 
 # Release 1.1's patched RTL, synthesized at the grade's period
+GRADE_SYNTH_STAMP := g1300_synth
+
 GRADE_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL_FILES)" \
-    SYNTH_STAMP=g1300_synth SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
+    SYNTH_STAMP=$(GRADE_SYNTH_STAMP) SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_SDC=$(GRADE_SDC)
 
 GRADE_FLOW_MAKE = $(GRADE_MAKE) FLOW_WORK=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH) FLOW_SDC=$(GRADE_SDC) \
     FLOW_CONFIG=grade1300/config.mk FLOW_CONFIG_INCLUDES="flow/config.mk" FLOW_RTL_FILES="$(ECO_RTL_FILES)"
@@ -184,26 +186,8 @@ grade-ci:
 	$(MAKE) --no-print-directory grade-early
 
 # ------------------------------------------------------------------------------
-# Leakage
+# Path classes on the placed database
 # ------------------------------------------------------------------------------
-
-# Leakage at TT of the grade's layout and of release 1.1's, side by side
-CHECK_LIBS_typical := $(call check_libs,TT)
-
-.PHONY: grade-leakage
-grade-leakage: grade-sdc
-	@mkdir -p $(GRADE_DIR)/leakage
-	@for layout in release_1.1:$(ECO_RESULTS):$(FLOW_SDC) grade:$(GRADE_RESULTS):$(GRADE_SDC); do \
-	  name=$${layout%%:*}; rest=$${layout#*:}; results=$${rest%%:*}; sdc=$${rest#*:}; \
-	  rm -f $(GRADE_DIR)/leakage/$$name.txt; \
-	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$$results/6_final.def CHECK_SPEF=$$results/6_final.spef \
-	  CHECK_CORNER=typical CHECK_LIBS="$(CHECK_LIBS_typical)" CHECK_SDC=$$sdc \
-	  LEAKAGE_REPORT=$(abspath $(GRADE_DIR))/leakage/$$name.txt \
-	    $(CHECK_OPENROAD) -exit -no_init -threads $(CHECK_THREADS) grade1300/leakage.tcl \
-	    > $(GRADE_DIR)/leakage/$$name.log 2>&1 || { tail -n 20 $(GRADE_DIR)/leakage/$$name.log; exit 1; }; \
-	  test -s $(GRADE_DIR)/leakage/$$name.txt || { echo "grade-leakage: no figure for $$name"; exit 1; }; \
-	  echo "$$name $$(cat $(GRADE_DIR)/leakage/$$name.txt)"; \
-	done
 
 # The same classes on the placed database, with ideal clocks
 GRADE_ORFS_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(abspath grade1300/config.mk) WORK_HOME=$(abspath $(GRADE_FLOW)) \

@@ -3,9 +3,8 @@
 # Metal-only change on the tape-out base (release 1.4)
 # ==============================================================================
 
-METAL_DIR       := build/m1300
-METAL_SRC       := $(METAL_DIR)/src
-METAL_PATCH     := metal1300/arqos.patch
+include metal1300/source.mk
+
 METAL_CONFIG    := signoff/orizaba_vmf_1300_metal.toml
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_SYNTH     := $(METAL_SYNTH_DIR)/orizaba_vmf.v
@@ -17,29 +16,7 @@ METAL_NETLIST   := $(METAL_RESULTS)/6_final.v
 METAL_DEF       := $(METAL_RESULTS)/6_final.def
 METAL_SPEF      := $(METAL_RESULTS)/6_final.spef
 
-METAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("metal1300/design.json"))["files"]))')
-
-.PHONY: metal-src metal-model-test metal-synth
-
-# ------------------------------------------------------------------------------
-# Patched sources
-# ------------------------------------------------------------------------------
-
-# Release 1.1's sources with the display mute patch, then the change
-$(eval $(call content_stamp,metal_src,eco/mute.patch $(METAL_PATCH) $(ECO_SOURCES)))
-
-$(METAL_SRC)/patched: $(call stamp,metal_src)
-	rm -rf $(METAL_SRC)
-	mkdir -p $(METAL_SRC)
-	cp -r --parents $(ECO_SOURCES) $(METAL_SRC)/
-	patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch --quiet < eco/mute.patch
-	patch -d $(METAL_SRC) -p1 --no-backup-if-mismatch --quiet < $(METAL_PATCH)
-	touch $@
-
-metal-src: $(METAL_SRC)/patched
-
-metal-model-test: $(METAL_SRC)/patched
-	cd $(METAL_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+.PHONY: metal-synth
 
 # ------------------------------------------------------------------------------
 # Reference netlist
