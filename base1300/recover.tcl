@@ -18,6 +18,11 @@ set start       [clock seconds]
 # RECOVER_LIMIT caps the cells tried in each pass, for quick trial runs.
 set limit [expr {[info exists ::env(RECOVER_LIMIT)] ? $::env(RECOVER_LIMIT) : 0}]
 
+# A swap to a higher Vt slows the cell's output edges. Where RECOVER_SLEW_PS
+# is set, a swap that leaves an output slew above it is undone.
+set slew_limit [expr {[info exists ::env(RECOVER_SLEW_PS)] ? $::env(RECOVER_SLEW_PS) : ""}]
+set slew_undone 0
+
 # ------------------------------------------------------------------------------
 # Libraries, design and scenes
 # ------------------------------------------------------------------------------
@@ -400,6 +405,23 @@ foreach {scene delay bound} $scene_limits {
 # setup slack under the new master. The cell must keep the reserve, and no
 # scene may fall below its limit, or below its value before the swap where
 # that was lower already.
+proc output_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [sta::db_to_sta_pin $iterm]
+        foreach edge {rise fall} {
+            set slew [get_property $pin slew_max_$edge]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 proc try_swap {inst target {reserve ""}} {
     if {$reserve eq ""} {
         set reserve $::reserve
@@ -408,6 +430,12 @@ proc try_swap {inst target {reserve ""}} {
     $inst swapMaster $target
     set slack [cell_slack $inst max]
     set keeps [expr {$slack >= $reserve}]
+    if {$keeps && $::slew_limit ne ""} {
+        set keeps [expr {[output_slew $inst] <= $::slew_limit}]
+        if {!$keeps} {
+            incr ::slew_undone
+        }
+    }
     set worst [dict create]
     foreach {scene delay bound} $::scene_limits {
         if {!$keeps} {
@@ -650,6 +678,9 @@ foreach pass $passes {
     lappend lines [format "%-12s %8d %8d %8d %8d %8d %8.1f" $title [dict get $counts tried] \
         [dict get $counts accepted] [dict get $counts undone] [dict get $counts below] \
         [dict get $counts no_target] [dict get $counts seconds]]
+}
+if {$slew_limit ne ""} {
+    lappend lines "Swaps undone for an output slew above $slew_limit ps: $slew_undone"
 }
 lappend lines "Swaps undone for hold: [llength $hold_undone]"
 foreach entry $hold_undone {
