@@ -79,6 +79,14 @@ Release  Change
          border colour on every active cycle while the raster keeps running
          (section 7.4). It is a functional ECO on the signed-off layout of
          release 1.0, with no change to ports, pins or timing models.
+1.2      The 1.3 GHz speed grade of release 1.1 (section 13).
+1.3      The grade's tape-out base, with spare cells (section 14).
+1.4      Engineering change order 2, ``ARQOS`` by plane and ``REVISION``, a
+         metal-only change of release 1.3 (section 15).
+1.5      Release 1.4's function with the held words of section 11.5 kept
+         through their sender's own reset, the counter copies kept across a
+         core reset (section 8.2), and a 32-entry output queue at two lanes
+         (section 11.3), laid out again as the grade's tape-out base.
 =======  ======================================================================
 
 2. Clocks, Resets and Modes
@@ -140,27 +148,41 @@ Reset          Effect
 =============  ===================================================================
 rst_core_n     Read ports, arbiter, AR queue, R registers and skid, unpackers,
                compositor, core shadow and output queue return to their reset
-               state. The fabric is reset with ``rst_core_n``, so no read is
-               outstanding afterwards. The FIFO write pointer returns to 0 and the
-               read side sees the core in reset and returns its read pointer to 0.
-               The raster keeps running and shows border colour for every active
-               line until the compositor restarts, with ``STATUS.UNDERFLOW`` set.
-               After the reset the core waits for the next frame start, loads its
-               shadow from the pixel shadow there, and restarts at line 0. The
-               performance counters start again at that frame start.
-rst_pix_n      Raster counters, pixel shadow, FIFO read side and pixel outputs
-               return to their reset state. The write side sees the pixel domain
-               in reset, returns its pointer to 0 and drops the frame in progress.
+               state. ``STATUS.READ_ERROR`` is cleared. The fabric is reset with
+               ``rst_core_n``, so no read is outstanding afterwards. The FIFO
+               write pointer returns to 0 and the read side sees the core in
+               reset and returns its read pointer to 0. The raster keeps running
+               and shows border colour for every active line until the
+               compositor restarts, with ``STATUS.UNDERFLOW`` set. After the
+               reset the core waits for the next frame start, loads its shadow
+               from the pixel shadow there, and restarts at line 0. The
+               performance counters start again at that frame start. A core
+               reset returns the frame count to 0, so ``FRAME_COUNT`` reads 1
+               after the first frame start that follows it. If that frame start
+               comes while clk_ring still ignores the core, up to about 14
+               clk_core cycles after the reset ends, it first reads 2, after the
+               next one. The counter words held for clk_ring and their toggle are
+               kept, so until then the counter copies read the last frame that
+               the core latched (section 8.2).
+rst_pix_n      Raster counters, FIFO read side and pixel outputs return to their
+               reset state, and the pixel shadow and frame toggle three clk_pix
+               cycles after the reset asserts (section 11.5).
+               ``STATUS.UNDERFLOW`` is cleared. The write side sees the pixel
+               domain in reset, returns its pointer to 0 and drops the frame in
+               progress.
                Eight clk_pix cycles after the reset ends the raster starts at a
                frame start (line 0 of the vertical front porch), the pixel shadow
                loads the committed set there, and the frame start goes to the
                core, which flushes its read ports (section 3.6) and starts the
                new frame.
-rst_ring_n     The register file and the committed set return to their defaults,
-               the status clear toggles and the counter copies to their reset
-               values. The shadows in clk_pix and clk_core are left as they are
-               until the next commit, or until their own domain is reset. The
-               picture on the pixel bus is not disturbed.
+rst_ring_n     The register file returns to its defaults and the counter copies
+               to their reset values. The committed set returns to the defaults
+               and the status clear toggles to 0 one clk_ring cycle later
+               (section 11.5). clk_core clears the counter words
+               that it holds for clk_ring while it sees the ring in reset. The
+               shadows in clk_pix and clk_core are left as they are until the
+               next commit, or until their own domain is reset. The picture on
+               the pixel bus is not disturbed.
 =============  ===================================================================
 
 2.4 Minimum reset lengths
@@ -178,9 +200,9 @@ rst_pix_n      20.2 ns    12 clk_pix, 24 clk_core, 5 clk_ring
 rst_ring_n     20.0 ns    4 clk_ring, 24 clk_core, 12 clk_pix
 =============  =========  ==============================================
 
-The resets may overlap in any way. After the last reset pin rises, the first
-ring word is accepted in the third clk_ring cycle. Words in the first two
-cycles are dropped.
+The resets may overlap in any way. After ``rst_ring_n`` rises, the first ring
+word is accepted in the third clk_ring cycle, whatever the other resets do.
+Words in the first two cycles are dropped.
 
 Where a reset pin changes between clock edges and no synchronizer goes
 metastable, as in simulation, the timing after ``rst_pix_n`` rises is exact.
@@ -251,6 +273,50 @@ A grant adds 16 to reserved and 1 to outstanding. Each beat written moves one
 place from reserved to stored, and the write stage decrements outstanding on
 the beat with ``RLAST``. Every R beat therefore has a place before its burst
 is requested.
+
+These limits set the read latency that the block carries at 8K60. A
+full-width overlay is the port that tolerates the least latency. It shows one
+beat of 12 pixels every three clk_pix cycles (5.93 clk_core cycles), 640 beats
+in the 1,920 active cycles of a line. A main video port takes at most 160
+beats a line (3,840 pixels at a vertical step of 1) and a PIP port 96 on
+average (1,536 pixels at a step of 1.5), into line buffers that run a line
+ahead (section 11.4). The worst setting with every plane enabled therefore has
+both overlays at full width, and main video and PIP at these widths and steps.
+The two overlays then request together, so one overlay's burst always follows
+the other's 16 beats on the R channel, and at the start of a line main video
+and PIP refill as well. The latency of a burst is counted from the cycle of
+its AR handshake to the cycle of its first beat, any wait behind other bursts
+included, with the fabric returning one beat per cycle.
+
+A port holds at most its 64 beats in flight or stored, so four bursts of the
+later overlay must come back in the time that the display takes for 64 of its
+beats, less the cycles that the port spends on them itself. The budget is
+given in the following table.
+
+=======================================================  =======
+Term                                                     Cycles
+=======================================================  =======
+Display time of 64 overlay beats (192 clk_pix cycles)    379.8
+Unpacker read to AR handshake, after the other overlay   -4
+First beat from the R pins to the unpacker               -2
+Unpacker reads of the 16 beats of a burst                -54
+Latency that four bursts sustain                         319.8
+=======================================================  =======
+
+The unpacker reads a burst's beats as the compositor takes three pixels of
+the overlay per cycle. A line starts with the compositor 74 cycles ahead of
+the display, because the pixel FIFO, the output queue and the overlay plane
+fill during the horizontal blanking, and a beat that the compositor waits for
+reaches the pixel bus 22 cycles after it is read. These two figures, and the
+54 cycles of the table, were measured in simulation at three lanes (run
+``latency_budget``). The first refill of a line
+is requested with 49 beats (290.8 cycles) still to show. A latency L
+therefore leaves 74 + 290.8 - 6 - L cycles of lead after it, the 6 being the
+request and return cycles of the table, and each of the eight later refills
+of the line takes L - 319.8 more. The lead stays above 22 cycles up to
+L = 321 cycles, the longest latency at which the 8K60 timing with every plane
+enabled is shown without underflow. A single late burst at the start of a
+line may take up to 337 cycles.
 
 3.4 Arbitration
 ---------------
@@ -440,7 +506,10 @@ Y = ``BORDER_Y`` and C = ``BORDER_CB`` for even n, ``BORDER_CR`` for odd n.
 
 Bit 0 of every window column (``_WIN_X``), window width and source width
 register is fixed at 0, so a write of 101 reads back and acts as 100. Window
-lines (``_WIN_Y``, ``_WIN_H``) and source lines take any value. Source widths above
+lines (``_WIN_Y``, ``_WIN_H``) take any value. An enabled main or PIP plane
+needs a source width of at least 2 and at least one source line. Otherwise the
+pixels of the frame are unspecified, and the raster, the read path and later
+frames are not affected. Source widths above
 the line buffer size act as the size (3,840 for main, 1,536 for PIP). Windows
 must lie inside the active area. A window that does not gives unspecified
 pixels inside the active area, and never stops the raster or the read path.
@@ -490,7 +559,8 @@ and loaded at that frame start with the rest of the committed set, so it takes
 effect in the same frame as every other field of its commit.
 
 ``COMMIT.PENDING`` reads 1 from the commit until clk_ring sees the loaded
-generation, and also while the pixel domain is in reset. A write of 1 to
+generation, and also while the pixel domain is in reset. It reads 0 within
+three clk_ring cycles of the frame start that loads the commit. A write of 1 to
 ``COMMIT`` while it is pending is refused: the register file is not copied,
 the response word of the ring packet has bit 0 set, and
 ``STATUS.COMMIT_REFUSED`` is set. Software may keep writing the register file
@@ -530,7 +600,10 @@ the generation. It comes eight clk_pix cycles after the reset ends, so that
 the core, which ignores the pixel domain for three of its own cycles after
 seeing it leave reset, never misses it. During a pixel reset the loaded
 generation returned to clk_ring differs from the commit generation, so
-``COMMIT.PENDING`` stays 1 until that first load. After a core reset, the first frame start loads the pixel
+``COMMIT.PENDING`` stays 1 until that first load. If clk_pix still sees the
+ring in reset when its own reset ends, the committed set and the pixel shadow
+are both the defaults, and ``PENDING`` reads 0 once the pixel domain is out of
+reset. After a core reset, the first frame start loads the pixel
 shadow as at every frame start.
 
 6.3 Status
@@ -740,7 +813,15 @@ Address  Name                Bits    Default    Meaning
 
 Reading ``PIX_COUNT_LO`` or ``CYCLE_COUNT_LO`` captures the upper half, and a
 following read of the ``_HI`` register returns the captured value, so a
-counter read low then high is consistent.
+counter read low then high is consistent. A read of a ``_HI`` register returns
+the half captured by the last read of its ``_LO`` register, or 0 if there was
+none since the ring reset.
+
+The counter copies keep their values through a core reset. After one they
+read the counts that the core latched last, which are those of the frame
+that had just ended if the core took its frame start before the reset
+reached it, and those of the frame before otherwise, until the core latches
+new counts (section 2.3).
 
 ``CTRL.MUTE`` (bit 6) is added in release 1.1 by engineering change order 1
 (section 7.4). Every write of ``CTRL`` writes it together with bits 5:0.
@@ -910,7 +991,35 @@ the new frame's configuration. A plane's ``ready`` is low in the
 settings settle.
 
 The output queue packs the lanes into four-pixel FIFO entries, with the line
-mark, line number and frame parity on the first entry of each line.
+mark, line number and frame parity on the first entry of each line. It holds
+32 entries at two lanes and 16 at three and four. Its pointers wrap at a
+power of two, so no other size is allowed.
+
+The queue carries the lead that the compositor builds up in the horizontal
+blanking. An 8K60 line has 1,920 active clk_pix cycles (3,232 ns), in which
+the raster takes four pixels a cycle, 2.376 Gpixel/s, while the compositor
+makes ``LANES`` pixels per clk_core cycle when no plane stalls. The table
+below gives the deficit over one active line at 1.175 GHz.
+
+=====  ==============  ===========================  =============
+LANES  Compositor      Deficit per line             Queue entries
+=====  ==============  ===========================  =============
+2      2.350 Gpixel/s  84 pixels, 21 entries        32
+3      3.525 Gpixel/s  none                         16
+4      4.700 Gpixel/s  none                         16
+=====  ==============  ===========================  =============
+
+At three and four lanes the compositor outruns the raster, and a plane stall
+is made up within the line. At two lanes the lead must exceed 21 entries.
+The lead at a line's first active cycle is about five entries more than the
+queue holds, because most of the FIFO's 16 entries are taken by the groups in
+flight, which the queue's credits cover, by the reads that the write side
+sees late through the pointer crossing, and by the plane stalls at the start
+of the line. With 8 and 16 entries the two-lane build breaks 8K60 lines
+near groups 1,170 and 1,900 of 1,920, which puts the lead at 13 and 21
+entries (run ``fix_queue_trials``). With 32 entries the lead is about 37, and
+its margin of 16 entries covers 64 pixels, or 32 clk_core cycles of plane
+stall within a line.
 
 11.4 Line buffers
 -----------------
@@ -929,8 +1038,7 @@ line's last word, and reads word R + 1 when E > R, where R is the last word
 read. Before a line's first covered group it reads word 0 alone. Every tap of
 a group lies within 10 pixels from 2 x floor(i0/2) of lane 0, and E advances
 by at most one word per group, so the newest word and the two before it hold
-every tap. Source widths below 2 act as 2, and a source height of 0 acts
-as 1.
+every tap.
 
 11.5 Crossings
 --------------
@@ -959,6 +1067,28 @@ status clear toggles (2)   clk_ring     pix, core    toggle, two flops
 counters toggle            clk_core     clk_ring     toggle, two flops
 counters                   clk_core     clk_ring     held until the next frame
 =========================  ===========  ===========  ==============================
+
+A receiver sees a sender's reset within three of its own cycles, and stops
+taking its words then. A word held for another domain, and the toggle or
+level that qualifies it, therefore changes on its sender's own reset only
+after the receiver sees that reset, so a receiver never copies a word while
+a reset changes it. The table below gives when each sender's reset reaches
+its held words.
+
+==========================================  ======  ================================================
+Held words                                  Sender  On the sender's own reset
+==========================================  ======  ================================================
+counters, counters toggle                   core    kept; cleared while clk_core sees the ring in
+                                                    reset, when clk_ring copies nothing
+pixel shadow, frame toggle and parity       pix     reset three clk_pix cycles (5.1 ns) after the
+                                                    reset asserts; clk_core sees it within 2.6 ns
+                                                    and takes the shadow no later than 3.4 ns
+committed set, committed ``MUTE``, commit   ring    reset two clk_ring cycles (10 ns) after the
+generation, status clear toggles                    reset asserts, one after the register file;
+                                                    clk_pix sees it within 5.1 ns and stops
+                                                    loading, and clk_core within 2.6 ns
+FIFO entries                                core    never reset
+==========================================  ======  ================================================
 
 11.6 Clock gating
 -----------------

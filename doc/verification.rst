@@ -554,7 +554,8 @@ plusargs are ``+seed=N``, ``+cases=A,B`` for the two case runs, ``+trace_axi``,
 The following is not checked by the bench.
 
 * ``LANES`` other than the design's default. The bench has no way to set it
-  without overriding a parameter of ``dut``.
+  without overriding a parameter of ``dut``. Release 1.5 runs one test at
+  two lanes from a copy of the top (section 11.1).
 * Scan. ``scan_en`` is held at 0 and ``scan_out`` is not read. The chains
   are shifted through the final netlist by the scan shift simulation of the
   own checks (``make scan-shift-final``), and capture in scan mode is not
@@ -1119,3 +1120,102 @@ site fails it (``make metal-base-check-bad``).
 * The AND2 that held ``ARQOS[2]`` at 0 is left in place with its output open.
 * The weaknesses of sections 8.3 and 9.2 stand, but for the first item of
   9.2, which this change answers in part.
+
+11. Reset and Two-Lane Fixes
+============================
+
+Release 1.5 is release 1.4's RTL with ``fix1300/mends.patch``, laid out
+again through release 1.3's flow (specification sections 2.3, 11.3 and
+11.5). Its sign-off configuration (``signoff/orizaba_vmf_1300_fix.toml``)
+runs the patched testbench at the grade's clocks. The patch adds the two
+tests below and lets a test lengthen one low phase of clk_core, as it could
+already do for clk_ring. The design description allows twelve runs, so
+``core_reset_counters`` shares the run ``+test=reset_core,core_reset_counters``.
+
+11.1 Tests of the Fixes
+-----------------------
+
+``core_reset_counters`` displays a raster of 37 groups by 7 lines (1,036
+pixels a frame) with main video, and for each offset k from 0 to 20
+clk_core cycles drops ``rst_core_n`` k cycles after the clk_pix edge that
+begins a frame, for the minimum core reset. Before each reset it places the
+clk_core and clk_ring rising edges half a cycle after the frame start, so
+every offset meets the same phases. After the reset, and before the next
+frame start, it reads ``FRAME_COUNT``, ``PIX_COUNT_LO`` and ``PIX_COUNT_HI``.
+``PIX_COUNT`` must be 1,036, and ``FRAME_COUNT`` the count before the frame
+start or one more, switching once and never back as k grows. After the next
+frame start ``FRAME_COUNT`` must read 1, and every frame must be the expected
+picture.
+
+``lanes2_line`` runs the 8K60 line timing (1,920 groups, porches 88, 44 and
+198) on four active lines at the release clocks, with main video zoomed 2x
+from a 3,840-pixel source, and then with every plane on the screen. The
+memory model holds ``ARREADY`` high, returns the first beat of a burst 20 to
+80 clk_core cycles after its AR handshake and sends the beats of a burst
+without gaps, in the order their first beats fall due. After each frame the
+test reads and clears ``STATUS.UNDERFLOW``, and it fails a frame with the bit
+set or with a broken line. The sign-off command elaborates the design's
+default of three lanes only, and the bench may not override the design's
+parameters, so ``make fix-lanes2`` runs the test on a copy of the top whose
+``LANES`` default is 2, with the bench's own ``LANES`` set to 2.
+
+The table below gives the runs of the tests against release 1.4 and 1.5
+(runs ``fix_tests_on_release`` and ``fix_function``).
+
+=============================  =====================================  ==========================================
+Target                         Runs                                   Result
+=============================  =====================================  ==========================================
+``fix-tests-on-release``       ``core_reset_counters`` and            release 1.4 reads ``FRAME_COUNT`` 0 and
+                               ``lanes2_line`` on release 1.4's RTL,  ``PIX_COUNT`` 0 at offsets 8 to 18, and at
+                               then ``core_reset_counters`` on the    two lanes breaks every line of every frame
+                               fixed RTL                              between groups 1,154 and 1,198; release
+                                                                      1.5 passes, switching at offset 8
+``fix-lanes2``                 ``lanes2_line`` at two lanes on the    passes, no underflow in 7 frames
+                               fixed RTL
+Sign-off ``bench``             all twelve runs on the fixed RTL       pass
+Sign-off ``mutants``           mutants of the fixed RTL               26 of 30 and 19 of 20 by the main bench,
+                                                                      28 of 30 and 20 of 20 with the clock-gate
+                                                                      bench, 1 proved equivalent
+Sign-off ``coverage``          lines and branches of the fixed RTL    100% and 100%
+=============================  =====================================  ==========================================
+
+The sign-off draw differs from release 1.4's because the RTL differs. Its
+survivors by the main bench are number 16 of section 6.1 and number 0, which
+keeps the frame toggle from its pixel reset. Every receiver adopts the toggle
+after a pixel reset (specification section 2.3) and the parity is compared
+only with itself, so no port sees the mutant in a two-state simulation,
+which the mutant check runs. In four states the toggle stays unknown from
+power-up, and ``reset_pix`` fails at 3.5 us on an underflow (run
+``fix_mutant_frame_toggle``).
+
+11.2 Checks of the Layout
+-------------------------
+
+``make fix-signoff`` runs the checks of release 1.3 (section 9.1) on this
+release's layout: the spare report and its bad layout, the scan shift and
+its bad netlists, the equivalence of the routed netlist with the fixed RTL,
+the routed gate and the leakage limit. It also runs ``fix-tests-on-release``
+and ``fix-lanes2``. The own four-state reset check (``make xcheck-rtl`` and
+``xcheck-netlist``) passes on the fixed RTL and its synthesized netlist with
+0 outputs unknown.
+
+11.3 Not Checked
+----------------
+
+* The pixel shadow, frame toggle, committed set and clear toggles change on
+  their sender's reset only after the receiver sees that reset. In a
+  zero-delay simulation a receiver never samples a word while it changes,
+  so no test shows the mixed words that the delay prevents. Their margins
+  rest on the cycle counts of specification section 11.5.
+* ``core_reset_counters`` runs at one clock phase. Other phases move the
+  offset at which the copies carry the new frame.
+* ``PIX_COUNT`` of the first frame start after a core reset is printed but
+  not checked.
+* ``lanes2_line`` runs four active lines of the 8K60 timing, not a whole
+  frame, and only at the release clocks. With every burst sent whole behind
+  the ones before it, 277 of 748 bursts begin more than 80 cycles after
+  their AR handshake, up to 461.
+* The two-lane build is simulated from RTL only. It is neither laid out nor
+  run as a netlist.
+* The weaknesses of sections 8.3, 9.2 and 10.3 stand, but for those of the
+  metal-only change's layout, which this release replaces.

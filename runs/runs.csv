@@ -80,3 +80,12 @@ ci_clean_clone_1.4b,2026-12-27,0aabfef,CI,3,,,,,,,,".ci/run in a fresh clone wit
 signoff_clean_clone_1.4,2026-12-27,9450ab4,sign-off,3,86733,15507.9,15.5,,9.3,,0,"make signoff METAL_SIGNOFF_FLAGS=--record from a fresh clone with an empty HOME, exit 0 after 4 h 40 min, with two CI runs and the own checks of the working tree beside it for its first 90 min: SIGNOFF PASS orizaba_vmf (30 passed), orizaba_vmf_eco (31), orizaba_vmf_1300 (31), orizaba_vmf_1300_base (31), orizaba_vmf_1300_metal (30); routed-layout gate, own checks, scan shift and routed equivalence pass for all five; for the base the scan, spare and leakage checks with their bad cases, for the change the route and spare reports with their bad cases, the paths through the spares (+33.1 ps setup, +56.8 ps hold) and the gate-level test on both releases; the change's recorded figures equal the working tree's; DEF, netlist, SPEF and views of all five bit-identical to the working tree's, and the flow GDS equal but for its date records"
 release_1.4,2026-12-27,daa67ed,release,3,86733,15507.9,15.5,,9.3,,0,"make metal-release in the working tree on the layout of signoff_clean_clone_1.4 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_metal, 32 passed (lock, rebuilt, frozen 0 changes in 6 classes, goals with 0 cells added/removed/moved/resized and 35 nets rerouted, record 17 of 17, faults, gatesim 24 of 24, equiv, rtl, drc, lvs, power 184.1 mW, ir 1.59%); 31 min"
 ci_clean_clone_1.4c,2026-12-27,daa67ed,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME, with nothing else running, passes (exit 0) in 30 min 34 s, 34 s over the 30 min aim: make ci beside make base-ci then make metal-ci-layout and beside make metal-ci-function (bench, test on release 1.3, 18 mutants of the change in 13 s); the function branch ended first, the layout branch at about 28 min, and make ci, slowed by the two beside it, last"
+fix_tests_on_release,2026-12-27,5091913,function,3,,,,,,,,"make fix-tests-on-release: core_reset_counters on release 1.4's RTL reads FRAME_COUNT 0 and PIX_COUNT 0 at offsets 8 to 18 of 0 to 20 (11 failures), and lanes2_line at two lanes breaks 4 of 4 lines in all 7 frames between groups 1,154 and 1,198 with STATUS.UNDERFLOW 1; core_reset_counters on the fixed RTL passes, switching from the count before the frame start to the new one at offset 8; make fix-lanes2 passes with no underflow in 7 frames (main video, then every plane); 17 s"
+fix_queue_trials,2026-12-27,5091913,function,2,,,,,,,,"lanes2_line at two lanes on the fixed RTL with the output queue at 16 entries: lines break between groups 1,890 and 1,918 in 6 of 7 frames (release 1.4's 8 entries: 1,154 to 1,198); at 24 entries the queue pointers, which wrap at 32, give unknown pixels; at 32 entries no line breaks"
+fix_bench_regress,2026-12-27,5091913,function,3,,,,,,,,"the twelve sign-off runs of release 1.4's bench on the fixed RTL at clk_core 0.769 and 0.851 ns, clk_pix 1.6835 ns, clk_ring 5.0 ns: 24 of 24 BENCH PASS; the fixed bench's twelve runs on release 1.4's RTL give the same logs line for line; xcheck-rtl and xcheck-netlist on the fixed RTL and its synthesis: 0 outputs unknown"
+fix_function,2026-12-27,5091913,sign-off,3,,,,,,,,"signoff run of the fix's configuration --only lock,design,bench,mutants,coverage (-j 4), 6 min: SIGNOFF PARTIAL, 5 passed; mutants 28 of 30 and 20 of 20 with the clock-gate bench (1 proved equivalent), 26 of 30 and 19 of 20 by the main bench; survivors 0 (frame toggle kept through a pixel reset) and 16; coverage 100% lines and branches. An earlier run failed design (bench/parameters) while the bench passed LANES to the design"
+fix_mutant_frame_toggle,2026-12-27,5091913,function,3,,,,,,,,"mutant 0 of the fix's draw (the frame toggle never reset) applied by hand: reset_pix in the four-state simulator fails at 3,475.8 ns on an underflow with the toggle unknown from power-up; xcheck-rtl (3,000 ns) passes on it"
+latency_budget,2026-12-27,5091913,function,3,,,,,,,,"read-latency experiments on release 1.4's RTL at the release clocks with scratch tests outside the tree: every burst's first beat L cycles after its AR handshake, queueing counted: L = 321 passes and 322 fails at group 1,536 with a full-width overlay setting the pace; a single late burst at a line start passes up to 337; with the memory model's own latency setting and bursts in request order the highest passing setting is 252 to 328 by setup (queueing at line starts adds up to about 85 cycles); measured terms: compositor lead 74 cycles at a line start, 22 cycles from an unpacker read to the pixel bus, 54 cycles of unpacker reads per burst"
+lanes2_synth,2026-12-27,5091913,synthesis,2,82403,37695.5,,,,,,"synthesis at LANES = 2 with the release constraints (851 ps), 4 threads: release 1.4's RTL 74,744 cells (17,784 registers), the fixed RTL 82,403 cells (19,755 registers, area 37,695.5 um2); the 32-entry queue adds 7,659 cells"
+fix_flow_first,2026-12-27,5091913,layout,3,,,19.4,,9.6,,0,"make fix-final with the base's settings: ECO to the 20 ps reserve reached 19.998 ps by the repair's estimate and 19.4 ps after routing (2 endpoints in the blender below 20 ps), and the recovery refused its result at 19.67 ps; 13 min 44 s at 8 threads"
+fix_signoff_first,2026-12-27,5091913,sign-off,3,,,,,,,,"make fix-signoff FIX_SIGNOFF_FLAGS=--record on the layout with the ECO at 22 ps (flow: setup +20.0 ps, hold +10.0 ps after recovery): SIGNOFF FAIL orizaba_vmf_1300_fix, 29 passed, electrical failed on one pin, _140687_/Y 0.3383 ns against 0.32 ns at SS in both modes, an INVx3 that drives five burst-buffer macros, swapped from LVT to RVT by the recovery (344.5 ps in the flow's extraction); the own checks were not run"
