@@ -89,3 +89,4 @@ latency_budget,2026-12-27,5091913,function,3,,,,,,,,"read-latency experiments on
 lanes2_synth,2026-12-27,5091913,synthesis,2,82403,37695.5,,,,,,"synthesis at LANES = 2 with the release constraints (851 ps), 4 threads: release 1.4's RTL 74,744 cells (17,784 registers), the fixed RTL 82,403 cells (19,755 registers, area 37,695.5 um2); the 32-entry queue adds 7,659 cells"
 fix_flow_first,2026-12-27,5091913,layout,3,,,19.4,,9.6,,0,"make fix-final with the base's settings: ECO to the 20 ps reserve reached 19.998 ps by the repair's estimate and 19.4 ps after routing (2 endpoints in the blender below 20 ps), and the recovery refused its result at 19.67 ps; 13 min 44 s at 8 threads"
 fix_signoff_first,2026-12-27,5091913,sign-off,3,,,,,,,,"make fix-signoff FIX_SIGNOFF_FLAGS=--record on the layout with the ECO at 22 ps (flow: setup +20.0 ps, hold +10.0 ps after recovery): SIGNOFF FAIL orizaba_vmf_1300_fix, 29 passed, electrical failed on one pin, _140687_/Y 0.3383 ns against 0.32 ns at SS in both modes, an INVx3 that drives five burst-buffer macros, swapped from LVT to RVT by the recovery (344.5 ps in the flow's extraction); the own checks were not run"
+lanes_count_1.5,2026-12-27,9cacbff,synthesis,3,85733,38167.5,,,,,,"release 1.5's RTL synthesized with the release constraints (851 ps), LVT and RVT, 8 threads: LANES 4 93,590 cells (20,920 registers), 3 85,733 (19,719), 2 82,403 (19,755); three lanes stay nearest to 85,000"

@@ -109,7 +109,27 @@ in the RTL's structure, so SLVT is kept for repair after placement, where its
 share (limit 35% of cells) is counted per swap. The layout flow loads LVT and
 RVT only.
 
-6. Not Checked
+6. Release 1.5
+==============
+
+Release 1.5's RTL (release 1.4's with ``fix1300/mends.patch``) holds 32
+entries in the output queue at two lanes, where release 1.0 held 8, and its
+reset fixes at every lane count. It was synthesized again with the settings
+of section 1 at 8 threads (run ``lanes_count_1.5``).
+
+=========  ======  =========  =============  ============
+LANES      Cells   Registers  Total um2      clk_core
+=========  ======  =========  =============  ============
+4          93,590  20,920     39,388.5       -147.6
+3          85,733  19,719     38,167.5       -252.4
+2          82,403  19,755     37,695.5       -184.0
+=========  ======  =========  =============  ============
+
+Three lanes stay the nearest to 85,000 (733 over, against 2,597 under at two
+lanes), so the choice of section 3 stands. The two-lane build now holds more
+registers than the three-lane one, because of its larger queue.
+
+7. Not Checked
 ==============
 
 The four-lane netlist was proved equal to the RTL with ``scan_en`` held at 0
