@@ -109,12 +109,13 @@ base-scan-shift: base-final
 
 # A spare flop wired in but left off the chains, and a chain cut at a spare
 # tie, must fail.
-BASE_SCAN_SELFTEST := $(BASE_DIR)/scan_selftest
+BASE_SCAN_SELFTEST          := $(BASE_DIR)/scan_selftest
+BASE_SCAN_SELFTEST_EXPECTED := $(SCAN_CASE)/use_spare.txt
 
 base-scan-shift-selftest: base-final
 	@mkdir -p $(BASE_SCAN_SELFTEST)
 	python3 $(SCAN_CASE)/use_spare.py $(BASE_NETLIST) $(SCAN_CELL_LEFS) --output $(BASE_SCAN_SELFTEST)/used.v
-	@flow/checks/expect_failure.sh $(SCAN_CASE)/use_spare.txt $(BASE_SCAN_SELFTEST)/scan_shift.log -- \
+	@flow/checks/expect_failure.sh $(BASE_SCAN_SELFTEST_EXPECTED) $(BASE_SCAN_SELFTEST)/scan_shift.log -- \
 	  $(BASE_CHECK_MAKE) scan-shift SCAN_DIR=$(BASE_SCAN_SELFTEST) SCAN_NETLIST=$(BASE_SCAN_SELFTEST)/used.v
 
 base-own-checks: base-final

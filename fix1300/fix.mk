@@ -52,7 +52,8 @@ fix-model-test: $(FIX_SRC)/patched
 FIX_BASE_MAKE = RTL_DIR=$(abspath $(FIX_SRC)/rtl) $(MAKE) --no-print-directory \
     ECO_RTL_FILES="$(FIX_RTL_FILES)" GRADE_SYNTH_DIR=$(FIX_SYNTH_DIR) GRADE_SYNTH_STAMP=f1300_synth \
     BASE_DIR=$(FIX_DIR) BASE_CONFIG=$(FIX_CONFIG) BASE_FLOW_CONFIG=fix1300/config.mk \
-    BASE_FLOW_INCLUDES="base1300/config.mk grade1300/config.mk flow/config.mk"
+    BASE_FLOW_INCLUDES="base1300/config.mk grade1300/config.mk flow/config.mk" \
+    BASE_SCAN_SELFTEST_EXPECTED=tests/cases/checks/scan/use_spare_1.5.txt
 
 fix-synth: $(FIX_SRC)/patched grade-sdc
 	$(FIX_BASE_MAKE) grade-synth
