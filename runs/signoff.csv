@@ -44,6 +44,21 @@ orizaba_vmf_1300_base,setup_slack_ns,0.015468
 orizaba_vmf_1300_base,synth_cells,86354
 orizaba_vmf_1300_base,timed_endpoints,85324
 orizaba_vmf_1300_base,wire_length_um,782752
+orizaba_vmf_1300_fix,bench_cycles,237659
+orizaba_vmf_1300_fix,bench_pixels_per_cycle,3
+orizaba_vmf_1300_fix,cell_area_um2,15741.3
+orizaba_vmf_1300_fix,core_area_um2,62597.6
+orizaba_vmf_1300_fix,die_area_um2,64791.4
+orizaba_vmf_1300_fix,excepted_endpoints,4801
+orizaba_vmf_1300_fix,exceptions,23
+orizaba_vmf_1300_fix,hold_slack_ns,0.008823
+orizaba_vmf_1300_fix,max_delays_ns,8.0675
+orizaba_vmf_1300_fix,period_ns,0.769
+orizaba_vmf_1300_fix,power_mw,183.276
+orizaba_vmf_1300_fix,setup_slack_ns,0.018153
+orizaba_vmf_1300_fix,synth_cells,88746
+orizaba_vmf_1300_fix,timed_endpoints,85400
+orizaba_vmf_1300_fix,wire_length_um,792126
 orizaba_vmf_1300_metal,bench_cycles,237659
 orizaba_vmf_1300_metal,bench_pixels_per_cycle,3
 orizaba_vmf_1300_metal,cell_area_um2,15507.9
