@@ -1160,7 +1160,8 @@ parameters, so ``make fix-lanes2`` runs the test on a copy of the top whose
 ``LANES`` default is 2, with the bench's own ``LANES`` set to 2.
 
 The table below gives the runs of the tests against release 1.4 and 1.5
-(runs ``fix_tests_on_release`` and ``fix_function``).
+(runs ``fix_tests_on_release``, ``fix_function`` and
+``signoff_clean_clone_1.5``).
 
 =============================  =====================================  ==========================================
 Target                         Runs                                   Result
@@ -1176,7 +1177,8 @@ Sign-off ``bench``             all twelve runs on the fixed RTL       pass
 Sign-off ``mutants``           mutants of the fixed RTL               26 of 30 and 19 of 20 by the main bench,
                                                                       28 of 30 and 20 of 20 with the clock-gate
                                                                       bench, 1 proved equivalent
-Sign-off ``coverage``          lines and branches of the fixed RTL    100% and 100%
+Sign-off ``coverage``          lines and branches of the fixed RTL    100% and 100% (1,493 lines, 636
+                                                                      branches)
 =============================  =====================================  ==========================================
 
 The sign-off draw differs from release 1.4's because the RTL differs. Its

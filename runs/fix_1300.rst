@@ -129,3 +129,111 @@ recovery had swapped from LVT to RVT. The recovery held timing but not
 slew, so ``RECOVER_SLEW_PS`` now undoes a swap that leaves an output slew
 above it, and release 1.5 sets it to 300 ps. Release 1.3's settings leave it
 unset, so its layout is unchanged.
+
+With the bound, the recovery undid 5 swaps for slew and ended at the same
+worst slack in the flow's extraction, +20.0 ps setup at SS and +10.0 ps hold
+at FF, and no output pin is left above 300 ps at SS. A sign-off of slack and
+electrical on that layout passed both, with +18.2 ps setup at SS and
++8.8 ps hold at FF (run ``fix_signoff_quick``).
+
+.. code-block:: text
+
+   Swaps undone for an output slew above 300 ps: 5
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.769 setup_slack_ns=0.018153 hold_slack_ns=0.008823
+
+5. Own Checks (run fix_checks)
+==============================
+
+The checks of release 1.3 passed on the final layout in the working tree.
+
+.. code-block:: text
+
+   PASS contents: 103 islands, 3605 spare cells
+   PASS distance: worst mux at 26.11 um, limit 30.0 um
+   PASS area: 2.500 % (393.46 um2 of 15741.33 um2)
+   scan_shift: 19719 flops, 3346 cycles at 100 MHz, 0 of 16 chains failed PASS
+   use_spare_1.5: fails as expected (exit 2, 7 lines found)
+   PASS hold_buffer_area: 4099 hold buffers, 338.6 of 15741.3 um2 cell area, 2.15% (limit under 7%) PASS
+   PASS slvt_share: 1257 of 103180 cells SLVT, 1.22% (limit 35%) PASS
+   PASS clock_tree_slow: insertion 358.1 ps (clk_core, limit 380), skew 19.2 ps (clk_core, limit 60), worst offset miss 8.5 ps over 2 groups (tolerance 15), extracted parasitics PASS
+   PASS clock_tree_fast: insertion 213.9 ps (clk_core, limit 380), skew 16.4 ps (clk_core, limit 60), worst offset miss 7.8 ps over 2 groups (tolerance 15), extracted parasitics PASS
+   PASS xcheck_netlist: 3522 clk_core, 1778 clk_pix and 597 clk_ring samples over 3000 ns, 0 outputs unknown PASS
+   base-leakage: PASS, release_1.5_TT.txt 43.4 uW within 60 uW
+   equiv-final: PASS
+
+The scan shift's bad case now expects release 1.5's 205 idle spare flops
+and 103 clock gates (``tests/cases/checks/scan/use_spare_1.5.txt``); with
+release 1.3's file it reported the right failure under the wrong count.
+
+6. Sign-off (run signoff_clean_clone_1.5)
+=========================================
+
+``make signoff FIX_SIGNOFF_FLAGS=--record`` in a fresh clone of dd350e4
+with an empty HOME built release 1.0 and release 1.5 from their sources and
+signed both off, with CI running beside it for its first 20 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS orizaba_vmf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS orizaba_vmf_1300_fix: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   PASS  electrical   13 of 13 items passed
+   PASS  goals        0.018153 (at least 0.01), 7.1971 (at least 0), 0.008823 (at least 0.005)
+
+The release's figures beside release 1.4's, both from sign-off, are given
+below.
+
+=======================================  ============  ============
+Figure                                   Release 1.4   Release 1.5
+=======================================  ============  ============
+Setup slack, func, SS                    +15.5 ps      +18.2 ps
+Hold slack, FF                           +9.3 ps       +8.8 ps
+Synthesized cells                        86,733        88,746
+Placed cells                             100,115       103,180
+Power, workload at the grade's clocks    184.11 mW     183.28 mW
+Static drop, VDD / VSS                   1.59 / 1.57%  1.35 / 1.25%
+=======================================  ============  ============
+
+Release 1.5's final DEF, netlist, SPEF, synthesized netlist and views equal
+the working tree's bit for bit, and its GDS differs only in its date
+records. Release 1.0's layout was not built in the working tree this time,
+so it was not compared.
+
+7. Release Run (run release_1.5)
+================================
+
+``make fix-release`` in the working tree, on the layout that the clean
+checkout rebuilt bit-identical, ran the release bars with the locked files
+and the recorded figures compared and nothing pending.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS orizaba_vmf_1300_fix: 31 passed; not applicable: frozen, antenna, levels
+
+8. Not Checked
+==============
+
+* The reset delays of the pixel shadow, the committed set and the clear
+  toggles rest on the cycle counts of specification section 11.5. A
+  zero-delay simulation never samples a word while it changes, so no test
+  shows the mixed words that they prevent.
+* ``core_reset_counters`` runs at one clock phase, and ``PIX_COUNT`` of the
+  first frame after a core reset is printed but not checked.
+* The two-lane build is run from RTL only, on four active lines at the
+  release clocks. It is neither laid out nor simulated as a netlist. Its
+  lead of about five entries more than the queue comes from two trial sizes.
+* The read latency of specification section 3.3 counts the wait of a burst
+  behind others. With the memory model returning bursts in request order, the
+  largest setting that displayed every plane without underflow ranged from
+  252 to 328 cycles by setup (run ``latency_budget``), and three of the
+  derivation's terms were measured at three lanes.
+* Mutant 0 of the sign-off draw (the frame toggle kept through a pixel reset)
+  survives the two-state mutant check. The four-state simulator catches it.
+* Release 1.3's recovery has no slew bound. Its sign-off passed electrical,
+  and its layout is unchanged.
+* The targets of releases 1.2 and 1.3 were not run at release 1.5's commits.

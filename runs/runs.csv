@@ -90,3 +90,8 @@ lanes2_synth,2026-12-27,5091913,synthesis,2,82403,37695.5,,,,,,"synthesis at LAN
 fix_flow_first,2026-12-27,5091913,layout,3,,,19.4,,9.6,,0,"make fix-final with the base's settings: ECO to the 20 ps reserve reached 19.998 ps by the repair's estimate and 19.4 ps after routing (2 endpoints in the blender below 20 ps), and the recovery refused its result at 19.67 ps; 13 min 44 s at 8 threads"
 fix_signoff_first,2026-12-27,5091913,sign-off,3,,,,,,,,"make fix-signoff FIX_SIGNOFF_FLAGS=--record on the layout with the ECO at 22 ps (flow: setup +20.0 ps, hold +10.0 ps after recovery): SIGNOFF FAIL orizaba_vmf_1300_fix, 29 passed, electrical failed on one pin, _140687_/Y 0.3383 ns against 0.32 ns at SS in both modes, an INVx3 that drives five burst-buffer macros, swapped from LVT to RVT by the recovery (344.5 ps in the flow's extraction); the own checks were not run"
 lanes_count_1.5,2026-12-27,9cacbff,synthesis,3,85733,38167.5,,,,,,"release 1.5's RTL synthesized with the release constraints (851 ps), LVT and RVT, 8 threads: LANES 4 93,590 cells (20,920 registers), 3 85,733 (19,719), 2 82,403 (19,755); three lanes stay nearest to 85,000"
+fix_signoff_quick,2026-12-27,7cc3ef3,sign-off,3,,,18.2,,8.8,,,"signoff run --only slack,electrical,rebuilt on the layout with the recovery's slew bound (5 swaps undone for slew, flow +20.0 / +10.0 ps): 3 passed, electrical 13 of 13, slack 36 of 36, setup +18.2 ps at SS, hold +8.8 ps at FF; no output above 300 ps at SS in the flow's extraction"
+fix_checks,2026-12-27,dd350e4,own checks,3,103180,15741.3,,,,,0,"own checks of release 1.5's final layout in the working tree: spare report 103 islands, 3,605 cells, 2.50%, reach 26.11 um, bad case fails; scan shift 16 of 16 chains, 19,719 flops, bad case fails (with use_spare_1.5.txt); hold buffers 2.15% (4,099); SLVT 1.22%; clk_core insertion 358.1 / 213.9 ps, skew 19.2 / 16.4 ps, offsets within 8.5 ps; xcheck 0 unknown; leakage 43.4 uW at TT; equivalence of the routed netlist to the fixed RTL proved; early sign-off PARTIAL, 5 passed; routed gate passes"
+ci_clean_clone_1.5,2026-12-27,dd350e4,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes (exit 0) in 19 min 53 s, with a clean-checkout make signoff running beside it: make ci (release 1.0's function checks, flow, gate, scan shift, equivalence, views) beside make fix-ci (model tests, function checks at the grade's clocks, both tests failing on release 1.4 and passing on the fix, the two-lane 8K60 run, the flow with islands and recovery, gate, equivalence, scan shift and its bad case, spare report and its bad case, early sign-off); the fix's final DEF and netlist equal the working tree's"
+signoff_clean_clone_1.5,2026-12-27,dd350e4,sign-off,3,88746,15741.3,18.2,,8.8,,0,"make signoff FIX_SIGNOFF_FLAGS=--record from a fresh clone with an empty HOME, exit 0 after 1 h 31 min, with CI beside it for its first 20 min: SIGNOFF PASS orizaba_vmf (30 passed) with its gate, own checks, scan shift and equivalence; SIGNOFF PASS orizaba_vmf_1300_fix (29 passed: setup +18.2 ps at SS, scan +7.20 ns, hold +8.8 ps at FF, power 183.28 mW, drop 1.35% VDD and 1.25% VSS, mutants 28 of 30 and 20 of 20, coverage 100%, gatesim 24 of 24) with its gate, own checks, scan shift and bad case, equivalence, spare report and bad case, leakage 43.4 uW, tests against release 1.4 and the two-lane run; release 1.5's DEF, netlists, SPEF and views equal the working tree's, the GDS apart from its date records"
+release_1.5,2026-12-27,2d205a9,release,3,88746,15741.3,18.2,,8.8,,0,"make fix-release in the working tree on the layout of signoff_clean_clone_1.5 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_fix, 31 passed (lock, rebuilt, goals 6 of 6, faults 1 of 1, record 17 of 17), 24 min"

@@ -30,8 +30,8 @@ the ECO's configuration (30 checks each), and the release run of the ECO's
 configuration on that layout, with the locked limits and release 1.0's RTL
 compared and nothing pending, ended `SIGNOFF PASS orizaba_vmf_eco: 32
 passed` (run `release_1.1`, `runs/eco_mute.rst`). Its views are those of
-`make eco-views`, with the abstract and timing models kept in `eco/views/`
-(integration notes, section 12).
+`make eco-views` at commit abbc670, with the abstract and timing models kept
+in `eco/views/` (integration notes, section 12).
 
 Release 1.2 is the 1.3 GHz grade of release 1.1: the same RTL, synthesized,
 placed, clocked and routed again with clk_core at 769 ps on the same outline,
@@ -77,8 +77,8 @@ register at 0x0F reads 1 (specification section 15, integration notes
 section 15). Twelve spare cells of islands 052 and 041 are wired in and 35
 nets rerouted on metal and via layers M1 to M5 and V1 to V4. Every cell,
 fill cell and clock-tree cell, the pins and the outline are release 1.3's,
-which sign-off's `frozen` check confirms with 0 changes in each class. It is
-the grade that chip integration takes. It is commit 346b0e5. Its layout
+which sign-off's `frozen` check confirms with 0 changes in each class. It was
+the grade that chip integration took until release 1.5. It is commit 346b0e5. Its layout
 was rebuilt from a clean checkout of commit 9450ab4 by `make signoff`, which
 gave SIGNOFF PASS for release 1.0 (30 checks), the ECO's configuration (31),
 the grade (31), the base (31) and the change (`SIGNOFF PASS
@@ -88,9 +88,43 @@ bit-identical (run `signoff_clean_clone_1.4`). The change's release run on
 that layout, with the locked files compared and nothing pending, ended
 `SIGNOFF PASS orizaba_vmf_1300_metal: 32 passed` (run `release_1.4`,
 `runs/metal_1300.rst`). Its abstract is release 1.2's, its timing models are
-kept in `metal1300/views/`, and `make metal-views` builds the rest.
+kept in `metal1300/views/`, and `make metal-views` at commit abbc670 builds
+the rest.
 
 ![Release 1.4 with its spares in use and rerouted nets marked](runs/metal_routed.png)
+
+Release 1.5 keeps release 1.4's function and mends two faults: the words
+that one clock domain holds for another, and the toggle or level that
+qualifies them, now change on their sender's own reset only after the
+receiver sees that reset, so the performance counter copies keep the last
+frame's counts across a core reset instead of reading 0, and the output
+queue holds 32 groups at two lanes, so that a two-lane build carries an 8K60
+line at 1.175 GHz (specification sections 2.3, 8.2, 11.3 and 11.5,
+integration notes section 16). The three-lane build keeps its 16-entry
+queue. The RTL is release 1.4's with `fix1300/mends.patch`, laid out again
+through release 1.3's flow with new spare islands on release 1.2's outline,
+pins, pin order and abstract. It is the grade that chip integration takes.
+Its layout was rebuilt from a clean checkout of commit dd350e4 by `make
+signoff`, which gave SIGNOFF PASS for release 1.0 (30 checks) and for
+release 1.5 (`SIGNOFF PASS orizaba_vmf_1300_fix: 29 passed`), each with its
+own checks, scan shift and routed equivalence, and for release 1.5 with its
+spare report, leakage limit and tests against release 1.4 (run
+`signoff_clean_clone_1.5`). The release run on that layout, with the locked
+files compared and nothing pending, ended `SIGNOFF PASS
+orizaba_vmf_1300_fix: 31 passed` (run `release_1.5`, `runs/fix_1300.rst`).
+Its abstract is release 1.2's, its timing models are kept in
+`fix1300/views/`, and `make fix-views` builds the rest.
+
+![Release 1.5 with its spare islands marked](runs/fix_routed.png)
+
+The layouts of releases 1.1 and 1.4 are changes of earlier layouts, whose
+stages (`eco/eco.mk`, `metal1300/metal.mk` and `metal1300/function.mk`) are
+outside the build and CI since release 1.5. They, and `make signoff` with
+all five configurations of releases 1.0 to 1.4, run at commit abbc670. The
+patches of both changes stay in use, since release 1.5's source is made from
+them. Release 1.0's layout is rebuilt by `make signoff`, and the targets of
+releases 1.2 and 1.3 (`make grade-signoff`, `make base-signoff`) stay in the
+build but were not run again at release 1.5's commits.
 
 ## Targets and results
 
@@ -189,7 +223,7 @@ releases 1.0 and 1.1 above are unchanged.
 | Schedule offsets, SS / FF | within 15 ps | line buffers -61.6 / -37.3 ps, burst buffers -56.1 / -45.4 ps (targets -60 / -36 and -60 / -47) | own check `clock_tree` |
 | Hold buffers | under 7% of cell area | 2.04% (3,732 buffers) | own check `hold_buffer_area` |
 | SLVT cells | at most 35% | 7.11% (6,883 of 96,825) | own check `slvt_share` |
-| Standard-cell leakage, TT | none (release 1.1: 26.5 uW) | 95.2 uW | `make grade-leakage` |
+| Standard-cell leakage, TT | none (release 1.1: 26.5 uW) | 95.2 uW | `make grade-leakage` at commit abbc670 |
 | Power, workload at the grade's clocks, TT | none (release 1.1: 166.5 mW) | 184.3 mW: clock 13.8, sequential 28.2, combinational 3.9, macros 138.3, of it leakage 2.4 | sign-off `power` |
 | Static IR drop | at most 2.5% per rail | 1.43% VDD, 1.40% VSS (estimate 1.58%, 1.42%) | sign-off `ir`; `make grade-ir-estimate` |
 | Router violations | 0 | 0 | flow, sign-off `routing`, `drc` |
@@ -274,6 +308,45 @@ unchanged.
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks from a clean checkout, with the gate, own checks, scan shift, equivalence, route and spare reports, spare paths and gate-level test | `signoff_clean_clone_1.4` |
 | Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 32 checks, lock and record compared | `release_1.4` |
 
+### Reset and two-lane fixes of the 1.3 GHz grade (release 1.5)
+
+The release's targets on its own layout are given below. Sign-off figures come from `make signoff` in a clean
+checkout of commit dd350e4 (run `signoff_clean_clone_1.5`), whose figures of
+the release are recorded in `runs/signoff.csv`, and from the release run
+`release_1.5`. The other figures come from runs `fix_tests_on_release`,
+`fix_queue_trials`, `lanes_count_1.5`, `fix_function` and `fix_checks` on the
+same layout, which the clean checkout rebuilt bit-identical
+(`runs/fix_1300.rst`).
+The tables of releases 1.0 to 1.4 above are unchanged.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Counter copies across a core reset in each clk_core cycle 0 to 20 after a frame start | the counts of a latched frame, `FRAME_COUNT` 1 after the next frame start | passes, switching to the new frame at offset 8; release 1.4 reads 0 at offsets 8 to 18 | `+test=core_reset_counters`, `make fix-tests-on-release` |
+| 8K60 line at two lanes, 1.175 GHz, main video and every plane | no underflow | none in 7 frames; release 1.4 breaks every line near group 1,170 | `make fix-lanes2`, `make fix-tests-on-release` |
+| Output queue | carries the lead of an 8K60 line at every `LANES` | 32 entries at two lanes (about 37 entries of lead against a deficit of 21), 16 at three and four lanes (no deficit) | specification section 11.3, `fix_queue_trials` |
+| Cells, `LANES` chosen by count, release constraints | nearest 85,000 within 2 to 4 lanes | 85,733 at `LANES` = 3 (2 lanes 82,403, 4 lanes 93,590) | `lanes_count_1.5`, `runs/synth_lanes.rst` |
+| Existing runs, mutants, coverage | pass on the fixed RTL | 12 of 12 runs, mutants 26 of 30 and 19 of 20 by the main bench (28 and 20 with the clock-gate bench), lines and branches 100% | `fix_function`, sign-off |
+| Four-state reset check | no output unknown after reset | 0 unknown on the RTL and the synthesized netlist | `make xcheck-rtl`, `xcheck-netlist`, own checks |
+| Setup slack, both modes, SS | at least +10 ps (func), 0 (scan) | +18.2 ps (func), +7.20 ns (scan) | sign-off `slack`, goal |
+| Hold slack, both modes, FF | at least 5 ps | +8.8 ps | sign-off `slack`, goal |
+| Output slew, SS | at most 320 ps | within the limit; recovery swaps that left more than 300 ps in the flow undone (5) | sign-off `electrical`, `runs/fix_1300.rst` |
+| Spare islands | every standard cell within 30 um of each spare type, 1% to 3% of cell area | 103 islands, 3,605 cells, 2.50%, worst reach 26.11 um; 6,489 inputs on 824 ties | `make fix-spare-report` and its bad case |
+| Standard-cell leakage, TT | at most 60 uW | 43.4 uW | `make fix-leakage` |
+| Insertion delay, SS / FF | at most 380 ps | clk_core 358.1 / 213.9 ps | own check `clock_tree` |
+| Skew outside the schedule, SS / FF | at most 60 ps | clk_core 19.2 / 16.4 ps | own check `clock_tree` |
+| Schedule offsets, SS / FF | within 15 ps | line buffers -53.7 / -28.2 ps, burst buffers -51.5 / -39.3 ps (targets -60 / -36 and -60 / -47) | own check `clock_tree` |
+| Hold buffers | under 7% of cell area | 2.15% (4,099 buffers) | own check `hold_buffer_area` |
+| SLVT cells | at most 35% | 1.22% (1,257 of 103,180) | own check `slvt_share` |
+| Outline, pins, pin order, abstract | release 1.2's | die 283.986 x 228.150 um, utilization 67.3%; abstract byte-identical to release 1.2's | own check `outline`, sign-off `rebuilt` |
+| Power, workload at the grade's clocks, TT | none (release 1.4: 184.1 mW) | 183.3 mW: clock 12.9, sequential 28.3, combinational 3.8, macros 138.3, of it leakage 2.37 | sign-off `power` |
+| Static IR drop | at most 2.5% per rail | 1.35% VDD, 1.25% VSS | sign-off `ir` |
+| Throughput at the grade's clocks | at least 2.85 | 3.00 | sign-off goal, `+test=workload` |
+| Scan shift, final netlist | every chain | 16 of 16 chains, 19,719 flops; 206 spare flops and 103 spare clock gates idle off the chains; the bad case fails | `make fix-scan-shift`, `fix-scan-shift-selftest` |
+| Equivalence, routed netlist to the fixed RTL | proved | equivalent, register by register to its synthesis | `make fix-equiv`, sign-off `equiv`, `rtl` |
+| Gate-level simulation, LVS, DRC | pass | gatesim 24 of 24, LVS 7 of 7, DRC clean | sign-off `gatesim`, `lvs`, `drc` |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks from a clean checkout, with the gate, own checks, scan shift, equivalence, spare report, leakage and the tests against release 1.4 | `signoff_clean_clone_1.5` |
+| Release run | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 checks, lock and record compared | `release_1.5` |
+
 ## Status
 
 RTL freeze is declared at commit 881de6c, the last commit to change `rtl/`.
@@ -285,7 +358,7 @@ review or a failing test.
 Closed: the specification, the reference model, the RTL, the testbench, the
 constraints for both modes, synthesis, floorplan, scan, placement, the clock
 trees with the skew schedule, routing, the routed timing ECO, the GDS, the
-hand-off views and the whole sign-off of releases 1.0 to 1.4.
+hand-off views and the whole sign-off of releases 1.0 to 1.5.
 
 Release 1.1 leaves `rtl/`, the constraints and the flow scripts of release
 1.0 as they are, so `make signoff` still rebuilds release 1.0. The ECO lives
@@ -320,19 +393,32 @@ group-slack reports, the make include and the timing models, with its
 configuration in `signoff/orizaba_vmf_1300_metal.toml`. The spare report
 takes the spares that a change names in use.
 
-Open for release 1.4: CI from a fresh clone with an empty HOME passes in
-30 min 34 s with nothing else running (run `ci_clean_clone_1.4c`), 34 s over
-the 30 min aim, because the change's two CI branches slow `make ci` beside
-them. Nothing of the release itself is open. Its known weaknesses are listed in the verification plan, section
-10.3, and the design review, section 5: the spare flop and clock gate
-hookup is still untried, the AR registers behind the hold term lost 5.8 to
-8.6 ps of setup that only sign-off's floor judges, `m_axi_arqos[2]` leaves
-its register about 90 ps later than in release 1.3 (79.5 ps inside its
-budget), and the own timing session leaves the gated flops untimed in mode
-scan. The change starts only from a release 1.3 layout whose DEF and netlist
-match the checksums taken at its sign-off (`make metal-base-check`).
+Release 1.5 leaves `rtl/` and the locked files as they are. It lives under
+`fix1300/`: the patch of the RTL, testbench and reference model
+(`mends.patch`, applied after the mute and ARQOS patches), its flow settings,
+its design description, the make include with its tests against release 1.4
+and the two-lane run, and its timing models, with its configuration in
+`signoff/orizaba_vmf_1300_fix.toml`. It runs release 1.3's flow. The
+leakage recovery can now bound output slew, which release 1.5 sets and
+release 1.3's settings leave off. The sources of releases 1.1 and 1.4 are
+made by `eco/source.mk` and `metal1300/source.mk`.
 
-Releases 1.0 to 1.3 have nothing open either, and `signoff/pending` is
+Nothing of release 1.5 is open, and CI from a fresh clone with an empty
+HOME passes in 19 min 53 s with a clean-checkout `make signoff` beside it
+(run `ci_clean_clone_1.5`). Its known weaknesses are listed in the
+verification plan, section 11.3, and `runs/fix_1300.rst` section 8: the reset
+delays of the pixel shadow, committed set and clear toggles rest on cycle
+counts that no zero-delay test can show, the counter test runs at one clock
+phase, the two-lane build is simulated from RTL only on four lines, the read
+latency of 321 cycles counts a burst's wait behind others, one mutant of the
+frame toggle survives the two-state mutant check, and release 1.3's recovery
+has no slew bound.
+
+Release 1.4's weaknesses that concern its metal-only layout (verification
+plan, section 10.3) no longer apply to the grade that chip integration
+takes.
+
+Releases 1.0 to 1.4 have nothing open either, and `signoff/pending` is
 empty. Release 1.3's known weaknesses are listed in the verification plan,
 section 9.2, and `runs/base_1300.rst`: no metal-only change has been tried on
 the base, the spares are not simulated, the 20 ps reserve in the flow rests on
@@ -361,10 +447,11 @@ changed netlist, in `runs/eco_mute.rst` section 7.
 | `constraints/` | SDC for modes `func` and `scan`, and the block boundary for the chip top |
 | `flow/` | floorplan, pin order, power grid, scan, placement, ECO, views and check scripts |
 | `views/` | committed abstract LEF and timing models (generated by `make views`) |
-| `eco/` | display mute ECO: patch, ECO scripts, make include, its design description and views |
+| `eco/` | display mute ECO: patch and the make include of its sources, and the ECO scripts, make include, design description and views of release 1.1's layout, which run at commit abbc670 |
 | `grade1300/` | 1.3 GHz grade: flow settings, make include, design description, path-class and leakage scripts, views |
 | `base1300/` | release 1.3, the grade's tape-out base: spare insertion, leakage recovery, spare report, flow settings, make include, timing models |
-| `metal1300/` | release 1.4, the metal-only change on the base: the patch, spare rewiring and routing of the touched nets, route and spare-path reports, flow settings, make include, timing models |
+| `metal1300/` | release 1.4, the metal-only change on the base: the patch and the make include of its sources, and the spare rewiring, routing, reports, make includes and timing models of its layout, which run at commit abbc670 |
+| `fix1300/` | release 1.5, the reset and two-lane fixes: the patch, flow settings, design description, make include, fault patch, timing models |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool-specific make includes, synthesis script and versions |
@@ -384,56 +471,40 @@ ECO, no negative slack that `signoff/pending` does not list), early sign-off
 of the routed netlist, the scan shift through every chain of the final
 netlist, the proof that the routed netlist equals the RTL, the hand-off views
 with their read-back, and the sign-off comparison of the committed views with
-the ones just built. For the display mute ECO it then runs the patched
-model's tests, the function checks of the ECO's configuration, the mute run
-against release 1.0, the ECO through its incremental routing and final stage,
-the routed-layout gate, the proof that the ECO's netlist equals the patched
-RTL, the scan shift of the ECO's netlist and the ECO's early sign-off. CI
-runs release 1.3 beside these in a second make (`make base-ci`), in place of
-release 1.2's own flow: the grade's bench at its clocks, the grade's flow with
-the spare islands and the leakage recovery through the final report, the
-routed-layout gate, the proof that its routed netlist equals release 1.1's
-RTL, the scan shift with its bad case, the spare report with its bad case,
-and its early sign-off. The same make then runs release 1.4 on that layout
-(`make metal-ci-layout`): the check that release 1.3 rebuilt bit-identical
-with its bad case, the metal-only stages, the routed-layout gate, the route
-and spare reports with their bad cases, the proof that the change's routed
-netlist equals the patched RTL, the scan shift, the gate-level run on both
-releases' netlists and the early sign-off. A third make beside them runs the
-change's function (`make metal-ci-function`): the patched model's tests, the
-function checks of the change's configuration, the ARQOS and REVISION run
-against release 1.3's RTL, and the 18 mutants of the change. Release 1.2's layout is built by `make signoff`. Each own check, and the equivalence proof, is
-also seen to fail on a bad input. `make model` runs the Murphi models of the read path
-(it needs the Debian package `rumur`).
+the ones just built. CI runs release 1.5 beside these in a second make
+(`make fix-ci`): the patched model's tests, the function checks of its
+configuration (lock, design, bench at the grade's clocks), its two tests on
+release 1.4's RTL (must fail) and on the fixed RTL, the 8K60 line at two
+lanes, release 1.3's flow with the spare islands and the leakage recovery
+through the final report, the routed-layout gate, the proof that its routed
+netlist equals the fixed RTL, the scan shift with its bad case, the spare
+report with its bad case, and its early sign-off. Each own check, and the
+equivalence proof, is also seen to fail on a bad input. `make model` runs the
+Murphi models of the read path (it needs the Debian package `rumur`).
 
 Outside CI:
 
 | Command | Result |
 |---|---|
-| `make signoff` | layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for the display mute ECO (`make eco-signoff`), the 1.3 GHz grade (`make grade-signoff`), its tape-out base (`make base-signoff`) and the metal-only change on it (`make metal-signoff`), so that one run gives the five verdicts |
-| `make metal-signoff` | release 1.4's layout, views, whole sign-off, routed-layout gate, own checks, scan shift, equivalence, route and spare reports with their bad cases, paths through the spares in sign-off's extraction, and the gate-level test on both releases (part of `make signoff`) |
-| `make metal-release` | release 1.4's layout and views, then its release run |
-| `make metal-logic`, `metal-route`, `metal-final`, `metal-gds` | release 1.4's stages in `build/m1300` on release 1.3's final database (`runs/metal_1300.rst`) |
-| `make metal-route-report`, `metal-spare-report`, `metal-spare-paths`, `metal-group-slack` | nets and masks that the change rerouted, the spares in use and left, the paths through them, and each path group's worst slack before and after |
-| `make metal-test-on-release`, `metal-test-gates`, `metal-test-gates-release` | the ARQOS and REVISION run on release 1.3's RTL (must fail) and the patched RTL, and on both releases' routed netlists |
-| `make metal-views`, `metal-views-check`, `metal-views-update` | release 1.4's views, their read-back, and the copy of its timing models into `metal1300/views/` |
-| `make base-signoff` | release 1.3's layout, views, whole sign-off, routed-layout gate, own checks, scan shift and its bad case, equivalence, spare report and its bad case, and the leakage limit (part of `make signoff`) |
+| `make signoff` | release 1.0's layout from a clean checkout to the GDS, views, whole sign-off, then the routed-layout gate, own checks, scan shift and routed equivalence; then the same for release 1.5 (`make fix-signoff`), so that one run gives both verdicts |
+| `make fix-signoff` | release 1.5's layout, views, whole sign-off, routed-layout gate, own checks, scan shift and its bad case, equivalence, spare report and its bad case, leakage limit, its tests against release 1.4 and the two-lane run (part of `make signoff`) |
+| `make fix-release` | release 1.5's layout and views, then its release run |
+| `make fix-synth`, `fix-eco`, `fix-recover`, `fix-final`, `fix-gds` | release 1.5's synthesis and stages in `build/f1300` (`runs/fix_1300.rst`) |
+| `make fix-tests-on-release`, `fix-lanes2` | the counter and two-lane tests on release 1.4's RTL (must fail) and the fixed RTL, and the 8K60 line on the fixed two-lane build |
+| `make fix-spare-report`, `fix-scan-shift`, `fix-equiv`, `fix-own-checks`, `fix-leakage` | release 1.5's spare report, scan shift, equivalence, own checks and leakage limit |
+| `make fix-views`, `fix-views-check`, `fix-views-update` | release 1.5's views, their read-back, and the copy of its timing models into `fix1300/views/` |
+| `make base-signoff` | release 1.3's layout, views, whole sign-off, routed-layout gate, own checks, scan shift and its bad case, equivalence, spare report and its bad case, and the leakage limit |
 | `make base-release` | release 1.3's layout and views, then its release run |
 | `make base-eco`, `base-recover`, `base-final`, `base-gds` | release 1.3's stages in `build/b1300`: the grade's flow with the islands, then the leakage recovery and the final report (`runs/base_1300.rst`) |
 | `make base-spare-report`, `base-spare-report-bad` | the islands, their contents, ties and reach, on the final layout and on a copy without island 001 |
 | `make base-leakage`, `base-slvt-slack`, `base-unit-slack` | leakage at TT, SS and FF beside release 1.2's with the 60 uW limit; slack through each SLVT cell; slack at the registers of the units that take register changes |
 | `make base-views`, `base-views-check`, `base-views-update` | release 1.3's views, their read-back, and the copy of its timing models into `base1300/views/` |
 | `make release` | layout and views, then the sign-off's release run of release 1.0, with nothing allowed open |
-| `make eco-release` | the ECO's layout and views, then the release run of release 1.1 |
-| `make eco-logic`, `eco-repair`, `eco-final`, `eco-gds` | the ECO's stages on release 1.0's final database (`runs/eco_mute.rst`) |
-| `make eco-equiv`, `eco-scan-shift`, `eco-own-checks`, `eco-route-gate`, `eco-early` | the ECO's equivalence, scan shift, own checks, routed-layout gate and early sign-off |
-| `make eco-views`, `eco-views-check`, `eco-views-update` | the ECO's views, their read-back, and the copy into `eco/views/` |
-| `make grade-signoff` | the 1.3 GHz grade's layout, views, whole sign-off, routed-layout gate, own checks, scan shift, equivalence and drop estimate (part of `make signoff`) |
+| `make grade-signoff` | the 1.3 GHz grade's layout, views, whole sign-off, routed-layout gate, own checks, scan shift, equivalence and drop estimate |
 | `make grade-synth`, `grade-place`, `grade-cts`, `grade-final`, `grade-gds` | the grade's synthesis and layout stages in `build/g1300` (`runs/grade_1300.rst`) |
 | `make grade-path-classes`, `grade-place-classes` | worst setup path of each clk_core path class on a routed or placed layout |
 | `make grade-views`, `grade-views-check`, `grade-views-update` | the grade's views, their read-back, and the copy into `grade1300/views/` |
 | `make grade-release` | the grade's layout and views, then its release run |
-| `make eco-mute-on-release` | the mute run of the patched bench on release 1.0's RTL (must fail) and on the patched RTL (must pass) |
 | `make views` | hand-off views in `build/views/` (see `doc/integration.rst` section 8); `make views-update` copies the abstract and models into `views/` after a layout change |
 | `make timing-paths` | worst paths by clock and mode, and the scheduled groups with and without their offsets |
 | `make skew-schedule-table` | `runs/skew_schedule.rst` from the clock-tree check |
