@@ -104,7 +104,7 @@ integration notes section 16). The three-lane build keeps its 16-entry
 queue. The RTL is release 1.4's with `fix1300/mends.patch`, laid out again
 through release 1.3's flow with new spare islands on release 1.2's outline,
 pins, pin order and abstract. It is the grade that chip integration takes.
-Its layout was rebuilt from a clean checkout of commit dd350e4 by `make
+It is commit 7f7009d. Its layout was rebuilt from a clean checkout of commit dd350e4 by `make
 signoff`, which gave SIGNOFF PASS for release 1.0 (30 checks) and for
 release 1.5 (`SIGNOFF PASS orizaba_vmf_1300_fix: 29 passed`), each with its
 own checks, scan shift and routed equivalence, and for release 1.5 with its
