@@ -1012,10 +1012,10 @@ LANES  Compositor      Deficit per line             Queue entries
 At three and four lanes the compositor outruns the raster, and a plane stall
 is made up within the line. At two lanes the lead must exceed 21 entries.
 The lead at a line's first active cycle is about five entries more than the
-queue holds, because most of the FIFO's 16 entries are taken by the groups in
-flight, which the queue's credits cover, by the reads that the write side
-sees late through the pointer crossing, and by the plane stalls at the start
-of the line. With 8 and 16 entries the two-lane build breaks 8K60 lines
+queue holds, well short of the FIFO and the queue together. The queue's
+credits also cover the groups in flight through the 12-cycle pipeline, the
+write side sees the reads late through the pointer crossing, and the planes
+stall at the start of a line. With 8 and 16 entries the two-lane build breaks 8K60 lines
 near groups 1,170 and 1,900 of 1,920, which puts the lead at 13 and 21
 entries (run ``fix_queue_trials``). With 32 entries the lead is about 37, and
 its margin of 16 entries covers 64 pixels, or 32 clk_core cycles of plane
