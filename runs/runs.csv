@@ -95,3 +95,4 @@ fix_checks,2026-12-27,dd350e4,own checks,3,103180,15741.3,,,,,0,"own checks of r
 ci_clean_clone_1.5,2026-12-27,dd350e4,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME passes (exit 0) in 19 min 53 s, with a clean-checkout make signoff running beside it: make ci (release 1.0's function checks, flow, gate, scan shift, equivalence, views) beside make fix-ci (model tests, function checks at the grade's clocks, both tests failing on release 1.4 and passing on the fix, the two-lane 8K60 run, the flow with islands and recovery, gate, equivalence, scan shift and its bad case, spare report and its bad case, early sign-off); the fix's final DEF and netlist equal the working tree's"
 signoff_clean_clone_1.5,2026-12-27,dd350e4,sign-off,3,88746,15741.3,18.2,,8.8,,0,"make signoff FIX_SIGNOFF_FLAGS=--record from a fresh clone with an empty HOME, exit 0 after 1 h 31 min, with CI beside it for its first 20 min: SIGNOFF PASS orizaba_vmf (30 passed) with its gate, own checks, scan shift and equivalence; SIGNOFF PASS orizaba_vmf_1300_fix (29 passed: setup +18.2 ps at SS, scan +7.20 ns, hold +8.8 ps at FF, power 183.28 mW, drop 1.35% VDD and 1.25% VSS, mutants 28 of 30 and 20 of 20, coverage 100%, gatesim 24 of 24) with its gate, own checks, scan shift and bad case, equivalence, spare report and bad case, leakage 43.4 uW, tests against release 1.4 and the two-lane run; release 1.5's DEF, netlists, SPEF and views equal the working tree's, the GDS apart from its date records"
 release_1.5,2026-12-27,2d205a9,release,3,88746,15741.3,18.2,,8.8,,0,"make fix-release in the working tree on the layout of signoff_clean_clone_1.5 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_fix, 31 passed (lock, rebuilt, goals 6 of 6, faults 1 of 1, record 17 of 17), 24 min"
+ci_clean_clone_1.5b,2026-12-27,6579df9,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME, with nothing else running, passes (exit 0) in 17 min 45 s: make ci beside make fix-ci, as in ci_clean_clone_1.5"

@@ -404,8 +404,9 @@ release 1.3's settings leave off. The sources of releases 1.1 and 1.4 are
 made by `eco/source.mk` and `metal1300/source.mk`.
 
 Nothing of release 1.5 is open, and CI from a fresh clone with an empty
-HOME passes in 19 min 53 s with a clean-checkout `make signoff` beside it
-(run `ci_clean_clone_1.5`). Its known weaknesses are listed in the
+HOME passes in 17 min 45 s with nothing beside it (run
+`ci_clean_clone_1.5b`), and in 19 min 53 s with a clean-checkout `make
+signoff` beside it (run `ci_clean_clone_1.5`). Its known weaknesses are listed in the
 verification plan, section 11.3, and `runs/fix_1300.rst` section 8: the reset
 delays of the pixel shadow, committed set and clear toggles rest on cycle
 counts that no zero-delay test can show, the counter test runs at one clock
