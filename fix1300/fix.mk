@@ -182,6 +182,32 @@ fix-lanes2: $(FIX_SRC)/patched
 	@$(call fix_sim,$(call lanes2_files,$(FIX_RTL_FILES),$(FIX_DIR)/lanes2_top),$(FIX_BENCH_FILES),$(FIX_LANES2_RUN),$(FIX_DIR)/lanes2,$(FIX_LANES2_PARAM)); \
 	  $(call fix_expect_pass,fix-lanes2,$(FIX_DIR)/lanes2/sim.log)
 
+# Read latency carried at 8K60 at two, three and four lanes (specification
+# 3.3), on a copy of the fixed sources with fix1300/latency/bench.patch. The
+# figures go to build/f1300/latency/summary.txt. Not part of CI or sign-off.
+FIX_LATENCY_DIR   := $(FIX_DIR)/latency
+FIX_LATENCY_BENCH := $(patsubst $(FIX_SRC)/%,$(FIX_LATENCY_DIR)/src/%,$(FIX_BENCH_FILES))
+
+# $(call fix_lanes_top,TOP,LANES,DIR): a copy of TOP whose LANES default is LANES
+define fix_lanes_top
+	@mkdir -p $(3)
+	sed 's/^  parameter int LANES = 3$$/  parameter int LANES = $(2)/' $(1) > $(3)/orizaba_vmf.sv
+	@test "$$(diff $(1) $(3)/orizaba_vmf.sv | grep -c '^[<>]')" = 2 || { echo "fix: no single LANES default in $(1)"; exit 1; }
+endef
+
+.PHONY: fix-latency
+
+fix-latency: $(FIX_SRC)/patched
+	rm -rf $(FIX_LATENCY_DIR)
+	mkdir -p $(FIX_LATENCY_DIR)/src
+	cp -r $(FIX_SRC)/tb $(FIX_LATENCY_DIR)/src/
+	patch -d $(FIX_LATENCY_DIR)/src -p1 --no-backup-if-mismatch --quiet < fix1300/latency/bench.patch
+	$(call fix_lanes_top,$(FIX_SRC)/rtl/orizaba_vmf.sv,2,$(FIX_LATENCY_DIR)/top2)
+	$(call fix_lanes_top,$(FIX_SRC)/rtl/orizaba_vmf.sv,4,$(FIX_LATENCY_DIR)/top4)
+	$(PYTHON) fix1300/latency/sweep.py $(FIX_LATENCY_DIR)/runs "$(FIX_RTL_FILES)" "$(FIX_LATENCY_BENCH)" \
+	  $(FIX_LATENCY_DIR)/top2/orizaba_vmf.sv $(FIX_LATENCY_DIR)/top4/orizaba_vmf.sv
+	cp $(FIX_LATENCY_DIR)/runs/summary.txt $(FIX_LATENCY_DIR)/summary.txt
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
