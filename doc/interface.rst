@@ -103,10 +103,11 @@ than OKAY, and an ``RID`` of 6 or 7, set ``STATUS.READ_ERROR``, and a beat with
 ``RID`` 6 or 7 is dropped.
 
 The longest read latency at which the 8K60 timing with every plane enabled is
-displayed without underflow is 321 clk_core cycles, from the cycle of a
-burst's AR handshake to the cycle of its first beat, with the fabric returning
-one beat per cycle and any wait behind other bursts counted (specification
-section 3.3).
+displayed without underflow depends on ``LANES``: 303 clk_core cycles at two
+lanes, 321 at three and 332 at four. It is counted from the cycle of a
+burst's AR handshake to the cycle of its first beat, with the fabric
+returning one beat per cycle and any wait behind other bursts counted
+(specification section 3.3).
 
 2.3 Reset
 ---------

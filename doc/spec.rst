@@ -288,10 +288,31 @@ and PIP refill as well. The latency of a burst is counted from the cycle of
 its AR handshake to the cycle of its first beat, any wait behind other bursts
 included, with the fabric returning one beat per cycle.
 
+The longest latency at which this setting is shown without underflow depends
+on ``LANES``, because the compositor takes ``LANES`` pixels of the overlay per
+cycle:
+
+=====  ===============  =====================
+LANES  Longest latency  Source
+=====  ===============  =====================
+2      303 cycles       derivation and run
+3      321 cycles       derivation and run
+4      332 cycles       run only
+=====  ===============  =====================
+
+The runs (``latency_lanes``) return whole bursts in request order, each at the
+latest cycle that keeps it and every later burst within L cycles of its AR
+handshake, allowing 22 cycles a burst for the 16 beats and the cycles in
+which ``RREADY`` is low. The bursts that a frame start requests at once, and
+those queued behind them, come without delay in the vertical blanking. At the
+latency of the table every frame is whole, and one cycle more breaks lines.
+
 A port holds at most its 64 beats in flight or stored, so four bursts of the
-later overlay must come back in the time that the display takes for 64 of its
-beats, less the cycles that the port spends on them itself. The budget is
-given in the following table.
+later overlay must come back in the time that the port takes for 64 of its
+beats, less the cycles that the port spends on them itself.
+
+At three and four lanes the compositor outruns the display, which sets the
+pace. At three lanes the budget is given in the following table.
 
 =======================================================  =======
 Term                                                     Cycles
@@ -314,9 +335,41 @@ is requested with 49 beats (290.8 cycles) still to show. A latency L
 therefore leaves 74 + 290.8 - 6 - L cycles of lead after it, the 6 being the
 request and return cycles of the table, and each of the eight later refills
 of the line takes L - 319.8 more. The lead stays above 22 cycles up to
-L = 321 cycles, the longest latency at which the 8K60 timing with every plane
-enabled is shown without underflow. A single late burst at the start of a
-line may take up to 337 cycles.
+L = 321 cycles. A single late burst at the start of a line may take up to
+337 cycles at three lanes.
+
+At two lanes the compositor takes two pixels a cycle, 2.350 Gpixel/s against
+the display's 2.376, and sets the pace itself: the unpacker reads one overlay
+beat every 6 cycles through the whole line. The port requests a burst 4
+cycles after the read of a burst's last beat frees 16 places, and the
+burst's first beat is read 49 reads later. The overlay plane holds pixels
+ahead of the compositor, so that the unpacker may read that beat up to 12
+cycles late before the compositor waits. The budget is given in the
+following table, its terms measured at two lanes (run ``latency_lanes``).
+
+=======================================================  =======
+Term                                                     Cycles
+=======================================================  =======
+Compositor time of 64 overlay beats (6 cycles each)      384
+Unpacker reads of the 16 beats of a burst                -90
+Unpacker read to AR handshake                            -4
+First beat from the R pins to the unpacker               -2
+Late read that the overlay plane covers                  12
+Latency that four bursts sustain                         300
+=======================================================  =======
+
+With a latency L above 300 cycles, the compositor waits for the later
+overlay once in every 64 of its beats (192 groups), at the nine refills of a
+line that come after the beats fetched in the horizontal blanking, and a line
+loses up to 9 x (L - 300) cycles. Being slower than the display, the
+compositor never makes these cycles up within the line. Its lead at the start of a line,
+about 37 entries (section 11.3), less the 21 entries that it falls behind
+over the line, lets a line lose 31 clk_core cycles, wherever they fall: a
+stall of 31 cycles forced at group 200, 1,000, 1,900 or 1,919 leaves the
+line whole, and one of 32 breaks it (run ``latency_lanes``). A latency L
+therefore leaves every line whole while 9 x (L - 300) <= 31, up to
+L = 303 cycles. At 304 cycles a line loses 32 to 36 cycles and breaks near
+group 1,824; at 321 cycles lines break near group 624.
 
 3.4 Arbitration
 ---------------
@@ -1018,8 +1071,8 @@ write side sees the reads late through the pointer crossing, and the planes
 stall at the start of a line. With 8 and 16 entries the two-lane build breaks 8K60 lines
 near groups 1,170 and 1,900 of 1,920, which puts the lead at 13 and 21
 entries (run ``fix_queue_trials``). With 32 entries the lead is about 37, and
-its margin of 16 entries covers 64 pixels, or 32 clk_core cycles of plane
-stall within a line.
+its margin of about 16 entries lets a line lose 31 clk_core cycles of plane
+stall (section 3.3, run ``latency_lanes``).
 
 11.4 Line buffers
 -----------------

@@ -1190,6 +1190,24 @@ which the mutant check runs. In four states the toggle stays unknown from
 power-up, and ``reset_pix`` fails at 3.5 us on an underflow (run
 ``fix_mutant_frame_toggle``).
 
+``make fix-latency`` measures the read latency that the fixed RTL carries
+at 8K60 (specification section 3.3) at two, three and four lanes, at the
+release clocks. It applies ``fix1300/latency/bench.patch`` to a copy of the
+bench. The patch's test ``latency_8k`` runs three frames of the worst
+setting of that section. With ``+deadline=L`` the memory model returns whole
+bursts in request order, each at the latest cycle that keeps it and every
+later burst within L cycles of its AR handshake, planning 22 cycles a burst
+so that the cycles with ``RREADY`` low do not make a later burst late. The
+bursts of a frame start, and those queued behind them, come without delay
+and are counted apart. ``fix1300/latency/sweep.py`` bisects the longest L
+with every frame whole, and the longest compositor stall, forced on overlay
+1's ``ready``, that a two-lane line absorbs at groups 200, 1,000, 1,900 and
+1,919. It reads the two-lane budget terms and the cycles lost in each line
+from probes of the group issues, the overlay port's buffer and the pixel
+bus. It fails when a run ends without its summary line or a probe gives no
+sample; a bench reduced to one file was seen to fail so. The figures are in
+``build/f1300/latency/summary.txt`` (run ``latency_lanes``).
+
 11.2 Checks of the Layout
 -------------------------
 
@@ -1219,5 +1237,10 @@ and ``fix-lanes2``. The own four-state reset check (``make xcheck-rtl`` and
   their AR handshake, up to 461.
 * The two-lane build is simulated from RTL only. It is neither laid out nor
   run as a netlist.
+* The read latencies of specification section 3.3 come from ``make
+  fix-latency`` on one setting, the worst of that section, with a memory
+  model that plans 22 cycles a burst. They are measured, not checked: no run
+  of CI or sign-off fails if they change. The four-lane figure is not
+  derived.
 * The weaknesses of sections 8.3, 9.2 and 10.3 stand, but for those of the
   metal-only change's layout, which this release replaces.

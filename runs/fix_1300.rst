@@ -227,11 +227,14 @@ and the recorded figures compared and nothing pending.
 * The two-lane build is run from RTL only, on four active lines at the
   release clocks. It is neither laid out nor simulated as a netlist. Its
   lead of about five entries more than the queue comes from two trial sizes.
-* The read latency of specification section 3.3 counts the wait of a burst
-  behind others. With the memory model returning bursts in request order, the
-  largest setting that displayed every plane without underflow ranged from
-  252 to 328 cycles by setup (run ``latency_budget``), and three of the
-  derivation's terms were measured at three lanes.
+* The read latencies of specification section 3.3, 303, 321 and 332 cycles
+  at two, three and four lanes, count the wait of a burst behind others. They
+  come from one setting and a memory model that plans 22 cycles a burst (run
+  ``latency_lanes``). With the memory model's own latency setting and bursts
+  in request order, the largest setting that displayed every plane without
+  underflow at three lanes ranged from 252 to 328 cycles by setup (run
+  ``latency_budget``). The terms of both derivations were measured in
+  simulation, and the four-lane figure is not derived.
 * Mutant 0 of the sign-off draw (the frame toggle kept through a pixel reset)
   survives the two-state mutant check. The four-state simulator catches it.
 * Release 1.3's recovery has no slew bound. Its sign-off passed electrical,

@@ -323,6 +323,7 @@ The tables of releases 1.0 to 1.4 above are unchanged.
 |---|---|---|---|
 | Counter copies across a core reset in each clk_core cycle 0 to 20 after a frame start | the counts of a latched frame, `FRAME_COUNT` 1 after the next frame start | passes, switching to the new frame at offset 8; release 1.4 reads 0 at offsets 8 to 18 | `+test=core_reset_counters`, `make fix-tests-on-release` |
 | 8K60 line at two lanes, 1.175 GHz, main video and every plane | no underflow | none in 7 frames; release 1.4 breaks every line near group 1,170 | `make fix-lanes2`, `make fix-tests-on-release` |
+| Read latency at 8K60, every plane, the worst setting of specification section 3.3 | every frame whole | up to 303, 321 and 332 clk_core cycles at two, three and four lanes; the two-lane line can lose 31 cycles | `latency_lanes`, `make fix-latency` |
 | Output queue | carries the lead of an 8K60 line at every `LANES` | 32 entries at two lanes (about 37 entries of lead against a deficit of 21), 16 at three and four lanes (no deficit) | specification section 11.3, `fix_queue_trials` |
 | Cells, `LANES` chosen by count, release constraints | nearest 85,000 within 2 to 4 lanes | 85,733 at `LANES` = 3 (2 lanes 82,403, 4 lanes 93,590) | `lanes_count_1.5`, `runs/synth_lanes.rst` |
 | Existing runs, mutants, coverage | pass on the fixed RTL | 12 of 12 runs, mutants 26 of 30 and 19 of 20 by the main bench (28 and 20 with the clock-gate bench), lines and branches 100% | `fix_function`, sign-off |
@@ -411,7 +412,9 @@ verification plan, section 11.3, and `runs/fix_1300.rst` section 8: the reset
 delays of the pixel shadow, committed set and clear toggles rest on cycle
 counts that no zero-delay test can show, the counter test runs at one clock
 phase, the two-lane build is simulated from RTL only on four lines, the read
-latency of 321 cycles counts a burst's wait behind others, one mutant of the
+latencies of 303, 321 and 332 cycles at two, three and four lanes count a
+burst's wait behind others and come from one setting, the four-lane one
+measured only, one mutant of the
 frame toggle survives the two-state mutant check, and release 1.3's recovery
 has no slew bound.
 
@@ -491,6 +494,7 @@ Outside CI:
 | `make fix-signoff` | release 1.5's layout, views, whole sign-off, routed-layout gate, own checks, scan shift and its bad case, equivalence, spare report and its bad case, leakage limit, its tests against release 1.4 and the two-lane run (part of `make signoff`) |
 | `make fix-release` | release 1.5's layout and views, then its release run |
 | `make fix-synth`, `fix-eco`, `fix-recover`, `fix-final`, `fix-gds` | release 1.5's synthesis and stages in `build/f1300` (`runs/fix_1300.rst`) |
+| `make fix-latency` | the read latency carried at 8K60 at two, three and four lanes, with the budget terms of specification section 3.3, in `build/f1300/latency/summary.txt` (about 80 s, 12 cores) |
 | `make fix-tests-on-release`, `fix-lanes2` | the counter and two-lane tests on release 1.4's RTL (must fail) and the fixed RTL, and the 8K60 line on the fixed two-lane build |
 | `make fix-spare-report`, `fix-scan-shift`, `fix-equiv`, `fix-own-checks`, `fix-leakage` | release 1.5's spare report, scan shift, equivalence, own checks and leakage limit |
 | `make fix-views`, `fix-views-check`, `fix-views-update` | release 1.5's views, their read-back, and the copy of its timing models into `fix1300/views/` |
