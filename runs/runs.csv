@@ -97,3 +97,4 @@ signoff_clean_clone_1.5,2026-12-27,dd350e4,sign-off,3,88746,15741.3,18.2,,8.8,,0
 release_1.5,2026-12-27,2d205a9,release,3,88746,15741.3,18.2,,8.8,,0,"make fix-release in the working tree on the layout of signoff_clean_clone_1.5 (bit-identical), lock compared, nothing pending: SIGNOFF PASS orizaba_vmf_1300_fix, 31 passed (lock, rebuilt, goals 6 of 6, faults 1 of 1, record 17 of 17), 24 min"
 ci_clean_clone_1.5b,2026-12-27,6579df9,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME, with nothing else running, passes (exit 0) in 17 min 45 s: make ci beside make fix-ci, as in ci_clean_clone_1.5"
 latency_lanes,2026-12-27,2e7f14c,function,"2,3,4",,,,,,,,"make fix-latency (fix1300/latency/sweep.py, summary in runs/latency_lanes.txt) on release 1.5's RTL at the release clocks, latency_8k test (the worst 8K60 setting of specification 3.3), memory model returning each burst at the latest cycle within L of its AR handshake, planning 22 cycles a burst: every frame whole up to L = 303 / 321 / 332 at 2 / 3 / 4 lanes, broken at 304 / 322 / 333; at 2 lanes 300 whole, 305 broken from group 1,632, 321 from group 624; a two-lane line absorbs a forced compositor stall of 31 cycles at groups 200, 1,000, 1,900 and 1,919 and breaks at 32; two-lane terms: reads every 6 cycles, 16 reads span 90, AR 4 cycles after the read, first beat read 2 cycles after it arrives, first reads 12 cycles late without a compositor wait, so 300 sustained; lines lose 9, 18, 24-27, 32-36 cycles at L = 301 to 304; 80 s on 12 cores"
+ci_clean_clone_34,2026-12-27,26b214c,CI,3,,,,,,,,".ci/run in a fresh clone with an empty HOME, with nothing else running, passes (exit 0) in 15 min 19 s: make ci beside make fix-ci; make fix-latency is not part of it"
